@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again, for the cases marked *second review*,
+from the plan and the requirements alone. Each row gives the failing case,
+its severity, the fix that the specification now carries, and the bench run
+or flow run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The decode loop held the new-vertex and bank stops, about 45 gate
+       levels against a 680 ps stage.
+     - high
+     - The loop's next state depends on the codes alone. New vertices, banks
+       and credits are handled in the issue stage behind a queue with a
+       registered almost-full flag.
+     - placed timing at SS (``runs/``), ``test=workload``
+   * - A restart whose three new vertices share a bank, such as (0, 16, 32),
+       hung decode.
+     - high
+     - Reads are scheduled per vertex, the first pending read always goes,
+       and positions may travel in beats with ``tri_mask`` zero.
+     - ``test=conflicts``
+   * - A toggle crossing fired falsely after a one-sided reset, and replayed
+       the last write after a core reset.
+     - high
+     - Four-phase level handshake, and a core-in-reset flag on ``axi_clk``
+       set from the first stage of the core synchronizer and cleared from
+       its last. A caught access completes with SLVERR and no effect.
+     - ``test=core_reset``, ``test=axi_reset``
+   * - A synchronous reset never reached registers behind a closed clock
+       gate, so a slot's line count survived reset.
+     - high
+     - Every clock gate is open while its domain's synchronized reset is
+       asserted.
+     - ``test=core_reset``, ``test=idle_reset``, gate-level runs from random
+       state
+   * - Late credits were lost in a gated output unit, and a held
+       ``tri_valid`` repeated a beat.
+     - high
+     - The credit input, the counter and ``tri_valid`` run on the
+       free-running clock. ``tri_valid`` is high one clock per beat.
+     - ``test=credits``
+   * - A slot was freed while decode still read it, with credits withheld.
+     - high
+     - A slot is freed when the beat with its last triangle is loaded into
+       the output register.
+     - ``test=slot_reuse``
+   * - A two-line staging buffer cost about 2.5 clocks per byte-line
+       crossing and 3 per meshlet, 0.70 triangle per lane per clock.
+     - high
+     - A 512-bit code register and three byte lines, with the next
+       meshlet's code line and first byte line prefetched.
+     - ``test=workload``
+   * - A slot turned ready while its last line still waited in the fill
+       buffer, and decode read the previous occupant's codes.
+     - medium
+     - A connectivity line counts when it is written into the macros.
+     - ``test=random``
+   * - The per-stage setup budget was overstated at 740 ps.
+     - medium
+     - The specification states 680 ps (700 ps with LVT flops).
+     - placed timing at SS
+   * - A local output queue for reserved beats was not budgeted.
+     - medium
+     - A beat takes its credit at issue, and no local queue is kept.
+       ``TRI_CREDITS`` = 12 covers the round trip.
+     - ``test=workload``, ``test=credits``
+   * - SRAM input hold repair could run out of buffers.
+     - medium
+     - The SRAM clock pins hang on the register tree, the write masks are
+       tied, and the pin channels leave room for about three buffers per
+       input.
+     - hold at FF after the clock tree (not yet run)
+   * - *Second review.* A slot was freed while its last reads still waited
+       in the issue queue with credits withheld for 300 clocks.
+     - high
+     - Same fix as the slot release above: the slot stays occupied until
+       its last beat has passed the output register.
+     - ``test=slot_reuse``
+   * - *Second review.* After a bank conflict, a triangle could leave before
+       a position that it uses, for restart (0, 16, 1) followed by a
+       triangle that adds vertex 2.
+     - high
+     - Triangles are released strictly in stream order, up to the first one
+       with an unread new vertex.
+     - ``test=conflicts``
+   * - *Second review.* Skew between the ``clk`` and ``axi_clk`` pins was
+       neither limited nor in the hold checks.
+     - medium
+     - The integration notes limit the skew to 30 ps, and the constraints
+       add it to the uncertainty of every path between the two clocks.
+     - sign-off timing of the crossing paths in both modes
