@@ -1,0 +1,160 @@
+# Stage checks and reports
+
+proc fail {message} {
+  puts "FAIL: $message"
+  error $message
+}
+
+# Stop on SDC lines that match no object or do nothing
+proc fail_on_unmatched_constraints {log} {
+  set misses {}
+  foreach line [split $log "\n"] {
+    if {[regexp {STA-[0-9]+\].*(not found|does nothing)} $line]} {
+      lappend misses $line
+    }
+  }
+  if {[llength $misses] > 0} {
+    puts [join $misses "\n"]
+    fail "[llength $misses] constraints match nothing"
+  }
+}
+
+# Stop on unconstrained endpoints, unclocked registers and missing port delays
+proc check_constraints {} {
+  tee -variable log {check_setup -verbose}
+  if {[regexp {Warning:} $log]} {
+    fail "check_setup reports gaps in the constraints"
+  }
+  puts "check_setup: clean"
+}
+
+# Stop on macros that overlap, leave the die or miss the placement grid
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      fail "macro [$inst getName] is not placed"
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+      fail "macro [$inst getName] leaves the die"
+    }
+    if {($x0 - [$die xMin]) % $site_width != 0 || ($y0 - [$die yMin]) % $row_height != 0} {
+      fail "macro [$inst getName] is off the placement grid"
+    }
+    foreach other $boxes {
+      lassign $other name ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        fail "macros [$inst getName] and $name overlap"
+      }
+    }
+    lappend boxes [list [$inst getName] $x0 $y0 $x1 $y1]
+  }
+  puts "macros: [llength $boxes] legal"
+}
+
+# Stop on cells whose supply pins are not on the supply nets
+proc check_supplies {args} {
+  set block [ord::get_db_block]
+  set loose 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type != "POWER" && $type != "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] != $type} {
+        incr loose
+        if {$loose <= 10} {
+          puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$loose > 0} {
+    fail "$loose supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      fail "supply net $net is not one connected grid: $message"
+    }
+  }
+  puts "supplies: every pin connected, grid whole"
+}
+
+# Stop on an illegal placement
+proc check_legal {} {
+  if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+  }
+  puts "check_placement: clean"
+}
+
+# Report WNS and TNS of each clock, in ps, to the log and a stage report
+proc report_clock_slacks {report_file {prefix ""}} {
+  estimate_parasitics -placement
+  set report [open $report_file a]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst [get_property [lindex [find_timing_paths -path_group $name] 0] slack]
+    set total 0.0
+    foreach path [find_timing_paths -path_group $name -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max 0.0] {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    puts $report [format "%s%s_wns_ps %.1f" $prefix $name $worst]
+    puts $report [format "%s%s_tns_ps %.1f" $prefix $name $total]
+    puts [format "timing: %s%s WNS %.1f ps, TNS %.1f ps" $prefix $name $worst $total]
+  }
+  close $report
+  report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout}
+  report_checks -path_delay min -group_path_count 1
+  report_design_area
+}
+
+# Report the cell and macro area over the L, to the log and a stage report
+proc report_utilization {report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set box_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+  set l_area [expr {$box_area * (1.0 - (1.0 - $::flow::floorplan(notch_x)) * (1.0 - $::flow::floorplan(notch_y)))}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE"} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set share [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+  set report [open $report_file a]
+  puts $report [format "cell_area_um2 %.1f" $cell_area]
+  puts $report [format "macro_area_um2 %.1f" $macro_area]
+  puts $report [format "l_utilization_pct %.2f" $share]
+  close $report
+  puts [format "utilization: cells %.1f um2, macros %.1f um2, %.2f %% of the L" $cell_area $macro_area $share]
+}
+
+# Write the stage's database, DEF and netlist
+proc write_stage {directory name} {
+  write_db $directory/$name.odb
+  write_def $directory/$name.def
+  write_verilog $directory/$name.v
+}

@@ -1,0 +1,125 @@
+# Macro placement
+
+# Find macros by master and hierarchy, in the order of their index
+proc find_macros {master pattern} {
+  set found {}
+  foreach cell [get_cells -filter "ref_name == $master" $pattern] {
+    set name [get_full_name $cell]
+    set numbers [regexp -all -inline {\[(\d+)\]} $name]
+    if {[llength $numbers] == 0} {
+      set numbers [regexp -all -inline {(\d+)} $name]
+    }
+    lappend found [list [lindex $numbers end] [sta::sta_to_db_inst $cell]]
+  }
+  set macros {}
+  foreach item [lsort -integer -index 0 $found] {
+    lappend macros [lindex $item 1]
+  }
+  return $macros
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# Place one macro and keep it there
+proc put_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+set conn_macros [find_macros {*}$::flow::macros(connectivity)]
+set bank_macros [find_macros {*}$::flow::macros(banks)]
+if {[llength $conn_macros] != 4 || [llength $bank_macros] != 16} {
+  fail "expected 4 connectivity macros and 16 banks, found [llength $conn_macros] and [llength $bank_macros]"
+}
+
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set conn_master [[lindex $conn_macros 0] getMaster]
+set conn_width [expr {double([$conn_master getWidth]) / $dbu}]
+set conn_height [expr {double([$conn_master getHeight]) / $dbu}]
+set bank_master [[lindex $bank_macros 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set channel $::flow::macros(channel)
+
+# Step macros in y by rows and by M4 tracks at once, so that both the rows and the pins line up
+set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set row_dbu [$site getHeight]
+set a $row_dbu
+set b $m4_pitch
+while {$b != 0} {
+  set t [expr {$a % $b}]
+  set a $b
+  set b $t
+}
+set y_step [expr {double($row_dbu / $a * $m4_pitch) / $dbu}]
+set margin [expr {$::flow::macros(min_row) + $::flow::macros(halo)}]
+
+# Put the connectivity macros in the upper left, two mirrored pairs on shared pin channels
+# The pins lie on the left edge, so MY turns them to the right.
+set conn_y [snap_down [expr {$height - $conn_height}] $y_step]
+set x 0.0
+foreach inst $conn_macros orient {MY R0 MY R0} gap [list $channel 0 $channel 0] {
+  put_macro $inst $x $conn_y $orient
+  set x [snap_up [expr {$x + $conn_width + $gap}] $site_width]
+}
+
+# Stack banks 8 to 15 behind the connectivity macros, in pairs on one pin channel
+set left_x $x
+set right_x [snap_up [expr {$left_x + $bank_width + $channel}] $site_width]
+set y $height
+foreach {left right} $::flow::macros(upper_banks) {
+  set y [snap_down [expr {$y - $bank_height}] $y_step]
+  put_macro [lindex $bank_macros $left] $left_x $y MY
+  put_macro [lindex $bank_macros $right] $right_x $y R0
+}
+set upper_bottom $y
+if {$notch_x - ($right_x + $bank_width) < $margin} {
+  fail [format "banks 8 to 15 leave %.2f um before the notch edge, under %.2f" \
+    [expr {$notch_x - $right_x - $bank_width}] $margin]
+}
+if {$upper_bottom < 0} {
+  fail "banks 8 to 15 do not fit in the height"
+}
+
+# Put banks 0 to 7 under the notch near the inner corner, two rows of two mirrored pairs
+set lower_x [snap_up [expr {$notch_x + $::flow::macros(corner_gap)}] $site_width]
+set y $notch_y
+foreach {first second third fourth} $::flow::macros(lower_banks) {
+  set y [snap_down [expr {$y - $bank_height}] $y_step]
+  set x $lower_x
+  foreach bank [list $first $second $third $fourth] orient {MY R0 MY R0} gap [list $channel 0 $channel 0] {
+    put_macro [lindex $bank_macros $bank] $x $y $orient
+    set x [snap_up [expr {$x + $bank_width + $gap}] $site_width]
+  }
+}
+if {$width - $x < $margin} {
+  fail [format "banks 0 to 7 leave %.2f um at the right edge, under %.2f" [expr {$width - $x}] $margin]
+}
+if {$y < 0} {
+  fail "banks 0 to 7 do not fit under the notch"
+}
+
+# Check that every bank is near the inner corner
+foreach inst $bank_macros {
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set reach [expr {abs($center_x - $notch_x) + abs($center_y - $notch_y)}]
+  if {$reach > $::flow::macros(bank_reach)} {
+    fail [format "bank [$inst getName] lies %.1f um from the inner corner" $reach]
+  }
+}
+
+foreach inst [concat $conn_macros $bank_macros] {
+  set box [$inst getBBox]
+  puts [format "macro %-50s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}

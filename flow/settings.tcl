@@ -1,0 +1,89 @@
+# Layout settings by stage
+
+namespace eval flow {
+  # Setup
+  variable setup
+  set setup(design) meshlet_decoder
+  set setup(vts) {R L SL}
+  set setup(macros) {fakeram_256x128 fakeregfile_128x64}
+  set setup(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set setup(signal_layers) M2-M7
+  set setup(clock_layers) M4-M7
+  set setup(top_layer_rc) {M8 8.4e-3 M9 8.9e-3}
+
+  # Floorplan
+  # The width is derived from the netlist until RTL freeze, when it is set here.
+  variable floorplan
+  set floorplan(width) ""
+  set floorplan(utilization) 0.50
+  set floorplan(utilization_limit) 0.65
+  set floorplan(aspect) 1.6
+  set floorplan(notch_x) 0.6
+  set floorplan(notch_y) 0.5
+  set floorplan(site) asap7sc7p5t
+  set floorplan(width_step) 4.32
+  set floorplan(obstruction_layers) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+  # Pins
+  variable pins
+  set pins(side_layers) {M4 M6}
+  set pins(bottom_layers) {M5 M7}
+  set pins(left) {l2_req_* l2_rsp_*}
+  set pins(bottom) {desc_* s_axi_* scan_* rst_n axi_rst_n}
+  set pins(notch) {tri_*}
+  set pins(clocks) {clk axi_clk}
+  set pins(clock_x) 0.42
+  set pins(clock_spacing) 2.0
+  set pins(length) 0.24
+  set pins(end_margin) 1.0
+  set pins(clock_tolerance) 3.0
+
+  # Macros
+  variable macros
+  set macros(connectivity) {fakeram_256x128 u_connectivity*}
+  set macros(banks) {fakeregfile_128x64 u_gather*u_banks*}
+  set macros(halo) 1.0
+  set macros(min_row) 14.0
+  set macros(channel) 16.2
+  set macros(corner_gap) 16.0
+  set macros(bank_reach) 140.0
+  set macros(lower_banks) {0 1 2 3 4 5 6 7}
+  set macros(upper_banks) {8 9 10 11 12 13 14 15}
+
+  # Taps
+  variable taps
+  set taps(master) TAPCELL_ASAP7_75t_R
+  set taps(distance) 25
+
+  # Power grid
+  variable grid
+  set grid(rail_width) 0.018
+  set grid(m5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  set grid(m6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  set grid(m7) {width 0.544 spacing 0.544 pitch 10.8 offset 2.7}
+  set grid(m8) {width 1.6 spacing 1.6 pitch 25.0 offset 5.0}
+  set grid(m9) {width 1.6 spacing 1.6 pitch 25.0 offset 5.0}
+  set grid(cut_pitch_m6_m7) 0.078
+  set grid(cut_pitch_m8_m9) 0.114
+  set grid(macro_halo) 1.0
+  set grid(pin_layers) {M8 M9}
+
+  # Scan
+  variable scan
+  set scan(chains) 32
+  set scan(flops) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+  set scan(enable) scan_en
+  set scan(input) scan_in
+  set scan(output) scan_out
+  set scan(reset_ports) {rst_n axi_rst_n}
+  set scan(stripe) 4.0
+
+  # Global placement
+  variable place
+  set place(density) 0.60
+  set place(overflow) 0.10
+  set place(seed) 1
+  set place(layer_adjustment) 0.25
+  set place(keep_resize_below_overflow) 1.0
+  set place(clock_wire_layer) M5
+}

@@ -1,0 +1,47 @@
+# Design setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+set platform $::env(PLATFORM_DIR)
+
+# Read the slow corner
+foreach vt $::flow::setup(vts) {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]] 0]
+  }
+}
+foreach macro $::flow::setup(macros) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Read the design, or the database of the stage before
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::flow::setup(vts) {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::flow::setup(macros) {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $::flow::setup(design)
+}
+
+# Read the constraints
+# An SDC line that names nothing is only a warning to the tool, so stop here instead.
+tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
+fail_on_unmatched_constraints $sdc_log
+
+# Leave the scan enable free, so that it gets a buffer tree and shift paths get repaired
+# The functional constraints hold it at 0, which would leave all its loads on one unbuffered net.
+unset_case_analysis [get_ports $::flow::scan(enable)]
+
+# Set wire models and layers
+source $platform/setRC.tcl
+foreach {layer resistance} $::flow::setup(top_layer_rc) {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_dont_use $::flow::setup(dont_use)

@@ -1,0 +1,562 @@
+# Floorplan and scan check
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/settings.tcl
+source $root/flow/scan.tcl
+set platform $::env(PLATFORM_DIR)
+
+# Read the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::flow::setup(vts) {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::flow::setup(macros) {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+puts "check: $::env(CHECK_DEF)"
+
+# Apply a bad case's edit
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  puts "check: with the edit $::env(CHECK_EDIT)"
+  source $::env(CHECK_EDIT)
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set notch_x [expr {round($::flow::floorplan(notch_x) * $width * $dbu)}]
+set notch_y [expr {round($::flow::floorplan(notch_y) * $height * $dbu)}]
+set die_x [$die xMax]
+set die_y [$die yMax]
+set passed 0
+set failed 0
+
+proc um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc verdict {name problems} {
+  if {[llength $problems] == 0} {
+    puts "PASS $name"
+    incr ::passed
+    return
+  }
+  puts "FAIL $name: [llength $problems] problems"
+  foreach problem [lrange $problems 0 9] {
+    puts "  $problem"
+  }
+  incr ::failed
+}
+
+# Tell whether a box reaches into the notch's inside
+proc in_notch {x0 y0 x1 y1} {
+  return [expr {$x1 > $::notch_x && $x0 < $::die_x && $y1 > $::notch_y && $y0 < $::die_y}]
+}
+
+proc box_in_notch {box} {
+  return [in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc layer_level {name} {
+  return [[$::tech findLayer $name] getRoutingLevel]
+}
+
+# Return the index that a macro's name carries
+proc macro_index {name} {
+  set numbers [regexp -all -inline {\[(\d+)\\?\]} $name]
+  if {[llength $numbers] == 0} {
+    set numbers [regexp -all -inline {(\d+)} $name]
+  }
+  return [lindex $numbers end]
+}
+
+# Check the outline
+set problems {}
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+  lappend problems "the die does not start at the origin"
+}
+if {abs($width / $::flow::floorplan(aspect) - $height) > 0.01} {
+  lappend problems "H is $height um, W / $::flow::floorplan(aspect) is [expr {$width / $::flow::floorplan(aspect)}] um"
+}
+puts [format "outline: W %.3f um, H %.3f um, notch from (%s, %s)" $width $height [um $notch_x] [um $notch_y]]
+verdict outline $problems
+
+# Check the utilization over the L
+set l_area [expr {$width * $height - double($die_x - $notch_x) * ($die_y - $notch_y) / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set macro_insts {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macro_insts $inst
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / $l_area}]
+puts [format "utilization: %.1f um2 of cells and %.1f um2 of macros over %.1f um2, %.1f %%" \
+  $cell_area $macro_area $l_area [expr {100.0 * $utilization}]]
+set problems {}
+if {$utilization > $::flow::floorplan(utilization_limit)} {
+  lappend problems [format "%.1f %% of the L is used, over %.1f %%" [expr {100.0 * $utilization}] \
+    [expr {100.0 * $::flow::floorplan(utilization_limit)}]]
+}
+verdict utilization $problems
+
+# Check that the notch is empty on every layer
+set problems {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [box_in_notch [$inst getBBox]]} {
+    lappend problems "instance [$inst getName] lies in the notch"
+  }
+}
+foreach row [$block getRows] {
+  if {[box_in_notch [$row getBBox]]} {
+    lappend problems "row [$row getName] reaches into the notch"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[box_in_notch $sbox]} {
+        lappend problems "[$net getName] has a strap or via in the notch at ([um [$sbox xMin]], [um [$sbox yMin]])"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [[$shape cget -shape] getBox]
+      if {[box_in_notch $box]} {
+        lappend problems "[$net getName] has a wire in the notch at ([um [$box xMin]], [um [$box yMin]])"
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[box_in_notch $box]} {
+        lappend problems "pin [$bterm getName] lies in the notch"
+      }
+    }
+  }
+}
+set covered 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= $notch_x && [$box yMin] <= $notch_y
+      && [$box xMax] >= $die_x && [$box yMax] >= $die_y} {
+    set covered 1
+  }
+}
+if {!$covered} {
+  lappend problems "no hard placement blockage covers the notch"
+}
+foreach layer $::flow::floorplan(obstruction_layers) {
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $notch_x && [$box yMin] <= $notch_y
+        && [$box xMax] >= $die_x && [$box yMax] >= $die_y} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend problems "no routing obstruction covers the notch on $layer"
+  }
+}
+verdict notch $problems
+
+# Check the keep-outs around macros and the row lengths
+set problems {}
+set halo [expr {round($::flow::macros(halo) * $dbu)}]
+set min_row [expr {round($::flow::macros(min_row) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] < $min_row} {
+    lappend problems "row [$row getName] is [um [$box dx]] um long, under $::flow::macros(min_row) um, so it may get no tap"
+  }
+  foreach macro $macro_insts {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+        && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      lappend problems "row [$row getName] enters the keep-out of [$macro getName]"
+    }
+  }
+}
+set macro_boxes {}
+foreach macro $macro_insts {
+  set keep [$macro getBBox]
+  lappend macro_boxes [list [$macro getName] [$keep xMin] [$keep yMin] [$keep xMax] [$keep yMax]]
+}
+foreach cell $cells {
+  if {![$cell isPlaced]} {
+    lappend problems "cell [$cell getName] is not placed"
+    continue
+  }
+  lassign [$cell getLocation] x0 y0
+  set master [$cell getMaster]
+  set x1 [expr {$x0 + [$master getWidth]}]
+  set y1 [expr {$y0 + [$master getHeight]}]
+  foreach keep $macro_boxes {
+    lassign $keep name mx0 my0 mx1 my1
+    if {$x1 > $mx0 && $x0 < $mx1 && $y1 > $my0 && $y0 < $my1} {
+      lappend problems "cell [$cell getName] lies on $name"
+    }
+  }
+}
+verdict keep-outs $problems
+
+# Check pin sides and layers
+set problems {}
+set groups [list left $::flow::pins(left) $::flow::pins(side_layers) bottom $::flow::pins(bottom) $::flow::pins(bottom_layers) \
+  notch $::flow::pins(notch) $::flow::pins(side_layers) clock $::flow::pins(clocks) $::flow::pins(bottom_layers)]
+set clock_x [expr {$::flow::pins(clock_x) * $width}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ni $::flow::grid(pin_layers)} {
+          lappend problems "supply pin $name is on [[$box getTechLayer] getName], not on $::flow::grid(pin_layers)"
+        }
+      }
+    }
+    continue
+  }
+  set side ""
+  foreach {group patterns layers} $groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set side $group
+        set allowed $layers
+      }
+    }
+  }
+  if {$side eq ""} {
+    lappend problems "port $name belongs to no edge"
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    lappend problems "port $name has no pin"
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $allowed} {
+        lappend problems "port $name is on $layer, not on $allowed"
+      }
+      set center_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      switch $side {
+        left {
+          set good [expr {[$box xMin] == 0}]
+        }
+        bottom {
+          set good [expr {[$box yMin] == 0}]
+        }
+        clock {
+          set good [expr {[$box yMin] == 0 && abs($center_x - $clock_x) <= $::flow::pins(clock_tolerance)}]
+        }
+        notch {
+          set good [expr {[$box xMax] == $notch_x && [$box yMin] >= $notch_y && [$box yMax] <= $die_y}]
+        }
+      }
+      if {!$good} {
+        lappend problems "port $name at ([um [$box xMin]], [um [$box yMin]]) is off its $side edge"
+      }
+    }
+  }
+}
+verdict pins $problems
+
+# Check macro orientation, pairing and places
+# The macros' pins lie on their left edge, so R0 and MX face left and MY and R180 face right.
+set problems {}
+set site [[lindex [$block getRows] 0] getSite]
+set channel [expr {round(($::flow::macros(min_row) + 2.0 * $::flow::macros(halo)) * $dbu)}]
+set facing {}
+foreach macro $macro_insts {
+  set orient [$macro getOrient]
+  if {$orient in {R0 MX}} {
+    dict set facing $macro left
+  } elseif {$orient in {MY R180}} {
+    dict set facing $macro right
+  } else {
+    lappend problems "macro [$macro getName] is turned to $orient, which moves its pins off the sides"
+    continue
+  }
+  set box [$macro getBBox]
+  if {[$box xMin] % [$site getWidth] != 0 || [$box yMin] % [$site getHeight] != 0} {
+    lappend problems "macro [$macro getName] is off the placement grid"
+  }
+}
+foreach macro [dict keys $facing] {
+  set box [$macro getBBox]
+  set side [dict get $facing $macro]
+  set partner ""
+  set nearest ""
+  foreach other [dict keys $facing] {
+    if {$other eq $macro} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set overlap [expr {min([$box yMax], [$other_box yMax]) - max([$box yMin], [$other_box yMin])}]
+    if {$overlap <= [$box getDY] / 2} {
+      continue
+    }
+    if {$side eq "right"} {
+      set gap [expr {[$other_box xMin] - [$box xMax]}]
+    } else {
+      set gap [expr {[$box xMin] - [$other_box xMax]}]
+    }
+    if {$gap >= 0 && ($nearest eq "" || $gap < $nearest)} {
+      set nearest $gap
+      set partner $other
+    }
+  }
+  if {$partner eq "" || [dict get $facing $partner] eq $side
+      || [[$partner getMaster] getName] ne [[$macro getMaster] getName]} {
+    lappend problems "the pins of [$macro getName] face no mirrored twin"
+  } elseif {$nearest < $channel} {
+    lappend problems "the pin channel of [$macro getName] is [um $nearest] um, under [um $channel]"
+  }
+}
+set conn_right 0
+foreach macro $macro_insts {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[string match [lindex $::flow::macros(connectivity) 1] $name]} {
+    if {$center_x > $notch_x || $center_y < $notch_y} {
+      lappend problems "connectivity macro $name is outside the upper left"
+    }
+    set conn_right [expr {max($conn_right, $center_x)}]
+  }
+}
+foreach macro $macro_insts {
+  set name [$macro getName]
+  if {![string match [lindex $::flow::macros(banks) 1] $name]} {
+    continue
+  }
+  set index [macro_index $name]
+  set box [$macro getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [expr {double(abs($center_x - $notch_x) + abs($center_y - $notch_y)) / $dbu}]
+  if {$reach > $::flow::macros(bank_reach)} {
+    lappend problems [format "bank %s is %.1f um from the inner corner" $name $reach]
+  }
+  if {$index in $::flow::macros(lower_banks)} {
+    if {$center_x < $notch_x || $center_y > $notch_y} {
+      lappend problems "bank $name is not in the lower arm below the notch"
+    }
+  } elseif {$index in $::flow::macros(upper_banks)} {
+    if {$center_x > $notch_x || $center_x < $conn_right} {
+      lappend problems "bank $name is not in the right of the left arm"
+    }
+  } else {
+    lappend problems "bank $name has no index"
+  }
+}
+verdict macros $problems
+
+# Check the routing layers
+set problems {}
+lassign [split $::flow::setup(signal_layers) -] low high
+if {[layer_level $low] < [layer_level M1] || [layer_level $high] > [layer_level M7]} {
+  lappend problems "signal layers $::flow::setup(signal_layers) leave M1 to M7"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set layer [[$shape cget -shape] getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_level M7]} {
+          lappend problems "net [$net getName] is wired on [$layer getName]"
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > [layer_level M7]} {
+          lappend problems "port [$bterm getName] is on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+}
+verdict layers $problems
+
+# Check the scan flops, and the chains once stitched
+# Look up the port behind a net once
+set roots {}
+proc root_port {net} {
+  if {![dict exists $::roots $net]} {
+    dict set ::roots $net [net_root_port $net]
+  }
+  return [dict get $::roots $net]
+}
+
+set problems {}
+set plain {}
+set scan_masters {}
+foreach {flop scan_flop} $::flow::scan(flops) {
+  lappend plain $flop
+  lappend scan_masters $scan_flop
+}
+set flops {}
+foreach inst [$block getInsts] {
+  regexp {^(\w+)_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> cell
+  if {![info exists cell]} {
+    continue
+  }
+  if {$cell in $plain} {
+    lappend problems "flop [$inst getName] is no scan flop"
+  } elseif {$cell in $scan_masters} {
+    lappend flops $inst
+    if {[root_port [[$inst findITerm SE] getNet]] ne $::flow::scan(enable)} {
+      lappend problems "scan enable of [$inst getName] does not come from $::flow::scan(enable)"
+    }
+  }
+  unset cell
+}
+
+# Return what drives a net, seen back through buffers and inverters: a port or a flop
+proc scan_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return [list flop $inst [[$driver getMTerm] getName]]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return {}
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return {}
+}
+
+# Link each scan flop to the one that feeds its scan input
+set next {}
+set first {}
+foreach flop $flops {
+  set source [scan_source [[$flop findITerm SI] getNet]]
+  lassign $source kind item pin
+  if {$kind eq "port"} {
+    dict set first $item $flop
+  } elseif {$kind eq "flop" && $pin eq "QN" && $item ne $flop} {
+    if {[dict exists $next $item]} {
+      lappend problems "[$item getName] feeds two scan inputs"
+    }
+    dict set next $item $flop
+  }
+}
+
+set stitched [expr {[dict size $first] > 0}]
+if {!$stitched} {
+  puts "scan: [llength $flops] scan flops, chains not stitched yet"
+} else {
+  set visited {}
+  set lengths {}
+  for {set index 0} {$index < $::flow::scan(chains)} {incr index} {
+    set in "$::flow::scan(input)\[$index\]"
+    set out [$block findBTerm "$::flow::scan(output)\[$index\]"]
+    set last ""
+    lassign [scan_source [$out getNet]] kind item pin
+    if {$kind eq "flop" && $pin eq "QN"} {
+      set last $item
+    }
+    if {![dict exists $first $in] || $last eq ""} {
+      lappend problems "chain $index is not wired from $in to $::flow::scan(output)\[$index\]"
+      continue
+    }
+    set flop [dict get $first $in]
+    set chain {}
+    set domain [root_port [[$flop findITerm CLK] getNet]]
+    while {1} {
+      if {[dict exists $visited $flop]} {
+        lappend problems "chain $index meets [$flop getName] a second time"
+        break
+      }
+      dict set visited $flop $index
+      lappend chain $flop
+      set root [root_port [[$flop findITerm CLK] getNet]]
+      if {$root ne $domain} {
+        lappend problems "chain $index mixes the clocks $domain and $root at [$flop getName]"
+      }
+      if {$flop eq $last || ![dict exists $next $flop]} {
+        break
+      }
+      set flop [dict get $next $flop]
+    }
+    if {$flop ne $last} {
+      lappend problems "chain $index does not reach $::flow::scan(output)\[$index\] after [llength $chain] flops"
+      continue
+    }
+    if {[root_port [[$last findITerm D] getNet]] in $::flow::scan(reset_ports)} {
+      lappend problems "chain $index ends on the synchronizer stage [$last getName]"
+    }
+    dict lappend lengths $domain [llength $chain]
+  }
+  foreach flop $flops {
+    if {![dict exists $visited $flop]} {
+      lappend problems "flop [$flop getName] is in no chain"
+    }
+  }
+  dict for {domain counts} $lengths {
+    set counts [lsort -integer $counts]
+    puts "scan: [llength $counts] chains on $domain, [lindex $counts 0] to [lindex $counts end] flops"
+    if {[lindex $counts end] - [lindex $counts 0] > 1} {
+      lappend problems "chains on $domain range from [lindex $counts 0] to [lindex $counts end] flops"
+    }
+  }
+}
+verdict scan $problems
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
