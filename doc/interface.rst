@@ -3,7 +3,7 @@ Meshlet index decoder interface
 
 This is what you see at the block's ports and registers. Formats and the
 decoding rules are in the specification (*Meshlet index decoder
-specification*, sections Data formats and Operation). ``LANES`` is 8, and
+specification*, sections Data formats and Operation). ``LANES`` is 7, and
 bus widths below are given at that value.
 
 Ports
@@ -73,11 +73,11 @@ Port                        Dir   Meaning
 ``tri_valid``               out   a beat, high for one clock per beat
 ``tri_last``                out   the meshlet's last beat
 ``tri_meshlet[15:0]``       out   the descriptor's ``meshlet_tag``
-``tri_mask[7:0]``           out   lane ``i`` carries a triangle
-``tri_index[191:0]``        out   lane ``i``: bits ``24i+23 : 24i``
-``tri_pos_mask[7:0]``       out   position slot ``j`` carries a position
-``tri_pos_index[63:0]``     out   slot ``j``: local index, bits ``8j+7 : 8j``
-``tri_pos_data[503:0]``     out   slot ``j``: bits ``63j+62 : 63j``
+``tri_mask[6:0]``           out   lane ``i`` carries a triangle
+``tri_index[167:0]``        out   lane ``i``: bits ``24i+23 : 24i``
+``tri_pos_mask[6:0]``       out   position slot ``j`` carries a position
+``tri_pos_index[55:0]``     out   slot ``j``: local index, bits ``8j+7 : 8j``
+``tri_pos_data[440:0]``     out   slot ``j``: bits ``63j+62 : 63j``
 ``tri_credit``              in    primitive setup frees one beat
 =========================== ===== ========================================
 

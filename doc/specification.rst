@@ -151,9 +151,13 @@ Decode
 
 The decoder works on one meshlet at a time, in slot order. Each clock it
 takes the next ``LANES`` triangles of the meshlet (fewer at the meshlet's
-end), one per lane, and rebuilds their indices. ``LANES`` is 8. A clock stops
+end), one per lane, and rebuilds their indices. ``LANES`` is 7. A clock stops
 short at the lane that would bring the clock's byte count above 29, which
-cannot happen at 8 lanes, where a clock takes at most 24 bytes.
+cannot happen at 7 lanes, where a clock takes at most 21 bytes.
+
+``LANES`` was set after the first synthesis of the whole block, which gave
+56,944 cells at 8 lanes, 50,834 at 7 and 44,543 at 6, so that the cell count
+comes nearest the planned 50,000.
 
 The decoder keeps the current code line, three lines of the byte stream and,
 for the next meshlet, its code line and first byte line. A line crossing or a
@@ -199,6 +203,10 @@ Edge Register                       Placed near
 Output and slot release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+The link uses credit-based flow control, as the accelerator shell of
+*Low-Cost Heterogeneous Embedded Multiprocessor Architecture for Real-Time
+Stream Processing Applications* (section Ring Shell) does, so that a beat is
+never sent without room for it at primitive setup.
 ``tri_valid`` is high for one clock for each beat. The credit counter starts
 at ``TRI_CREDITS`` (12) after reset, loses one at each issued beat and gains
 one for each clock in which ``tri_credit`` is high. The counter and the
@@ -231,8 +239,8 @@ marked group to lane request          1
 lane request to output register       6
 ===================================== =======
 
-At 8 lanes a strip meshlet of 210 triangles takes 27 decode clocks and about
-28 beats.
+At 7 lanes a strip meshlet of 210 triangles takes 30 decode clocks and about
+31 beats.
 
 Resets
 ------
@@ -291,7 +299,10 @@ inactive. Scan is full scan with 32 chains, each within one clock domain,
 stitched by location after global placement. Every clock gate has its test
 enable on ``scan_en``.
 
-Clock gates stop a unit's wide registers when it has no data: the fill write
+Clock gates stop a unit's wide registers when it has no data, in the manner
+of the data-driven clock stopping of the local clock generator in
+*Heterogeneous Multi-Processor for the Management of Real-Time Video &
+Graphics Streams* (section on the processor shell): the fill write
 register, the decoder's line registers, the issue queue entries, each gather
 stage and the output register. The credit input, the credit counter and
 ``tri_valid`` run on the free-running clock.
@@ -355,7 +366,7 @@ A strip meshlet of the workload (a 16 x 8 vertex grid, 7 strips of 30
 triangles) takes one code line, 4 byte lines (224 bytes) and 16 position
 lines: 21 lines for 210 triangles, or 10 triangles per line. At one line
 per clock the L2 therefore allows 10 triangles per clock, against the 6 that
-three quarters of a triangle per lane needs at 8 lanes.
+three quarters of a triangle per lane needs at 7 lanes (5.25).
 
 Outline
 ~~~~~~~

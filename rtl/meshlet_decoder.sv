@@ -1,7 +1,7 @@
 // Meshlet index decoder
 
 module meshlet_decoder #(
-  parameter int LANES = 8,
+  parameter int LANES = 7,
   parameter int TRI_CREDITS = 12
 ) (
   input  logic                  clk,
