@@ -15,7 +15,7 @@ LANES ?=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all synth equivalence floorplan place bench signoff clean
+.PHONY: all synth equivalence floorplan place bench ci signoff clean
 all: synth
 
 # Tool rules: synthesis and equivalence (tools/synth.mk), layout (tools/layout.mk)
@@ -32,7 +32,25 @@ endif
 
 # Testbench runs, as the sign-off command runs them
 bench:
-	signoff run signoff/$(DESIGN).toml --only design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+# Continuous integration: bench and mutants, the flow through placement,
+# equivalence of the placed netlist, the early sign-off and the floorplan checks
+CI_PLACED := $(BUILD_DIR)/place/place
+ci:
+	@echo "ci: bench and mutants on the RTL"
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	@echo "ci: four-state reset check"
+	$(MAKE) reset-x
+	@echo "ci: synthesis, floorplan and placement"
+	$(MAKE) place
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) equivalence EQ_NETLIST=$(CI_PLACED).v
+	@echo "ci: early sign-off on the placed layout"
+	signoff run signoff/$(DESIGN).toml --early $(CI_PLACED).def --out build/signoff/ci-early
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) check-floorplan CHECK_DEF=$(CI_PLACED).def
+	$(MAKE) check-floorplan-cases CHECK_DEF=$(CI_PLACED).def
 
 # Sign-off of the whole block
 signoff:
