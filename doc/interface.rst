@@ -82,8 +82,11 @@ Port                        Dir   Meaning
 =========================== ===== ========================================
 
 Lane ``i``'s triangle ``(v0, v1, v2)`` has ``v0`` in bits ``24i+7 : 24i``,
-``v1`` in the next byte and ``v2`` in the top byte. The triangles of a beat
-are consecutive in the meshlet, in lane order from lane 0. The positions of
+``v1`` in the next byte and ``v2`` in the top byte. Lane ``i`` carries triangle
+``i`` of its decode group (the meshlet's triangle ``LANES * g + i`` in group
+``g``), so the triangles of a beat are consecutive in the meshlet, in lane
+order, and ``tri_mask`` is one contiguous run of lanes that need not start at
+lane 0. The positions of
 a beat fill slots from 0 upwards in byte order, and each position word holds
 x, y and z in bits 20:0, 41:21 and 62:42. Fields of lanes and slots that
 their mask leaves out are zero. While ``tri_valid`` is low every other
@@ -102,9 +105,11 @@ AXI4-Lite
 ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
 ``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
 ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]`` follow the AXI4-Lite
-protocol on ``axi_clk``. The slave takes a write when both the address and
-the data are offered, with ``s_axi_awready`` and ``s_axi_wready`` high in the
-same clock. It serves one access at a time. When a write and a read are both
+protocol on ``axi_clk``. The slave takes the write address and the write
+data independently, each in a clock in which its ready is high, and starts
+the write once it holds both. Every ready comes straight from a register,
+because the 800 ps budgets on both sides leave no time for a path from a
+valid to a ready. It serves one access at a time. When a write and a read are both
 waiting, the write goes first.
 
 Responses are OKAY (0) or SLVERR (2). An address whose bits 1:0 are not zero
