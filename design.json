@@ -23,11 +23,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "axi_clk", "period_ns": 1.776, "target_ns": 1.776}
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.776,
+      "target_ns": 1.776
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "meshlet_decoder_tb",
     "files": [
@@ -50,24 +68,38 @@
       "+test=gather_latency",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=idle_resets",
-      "+test=bank_conflicts",
+      "+test=idle_reset",
+      "+test=conflicts",
       "+test=credits",
       "+test=codes",
       "+test=slot_reuse",
-      "+test=random",
+      "+test=random +seed=1",
       "+test=malformed",
       "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/meshlet_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_triangles_per_lane_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Heterogeneous Multi-Processor for the Management of Real-Time Video & Graphics Streams",
-    "Low-Cost Heterogeneous Embedded Multiprocessor Architecture for Real-Time Stream Processing Applications"
-  ]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_triangles_per_lane_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Heterogeneous Multi-Processor for the Management of Real-Time Video & Graphics Streams",
+      "Low-Cost Heterogeneous Embedded Multiprocessor Architecture for Real-Time Stream Processing Applications"
+    ]
+  }
 }

@@ -60,7 +60,8 @@ Port                    Dir   Meaning
 ======================= ===== ============================================
 
 A request holds its address and tag while ``l2_req_valid`` is high and
-``l2_req_ready`` low. The L2 may return lines in any order and at most one
+``l2_req_ready`` low. The address and tag are undefined while
+``l2_req_valid`` is low. The L2 may return lines in any order and at most one
 per clock. ``l2_rsp_ready`` is low only while a connectivity line waits for
 the connectivity buffer, and during a core reset.
 
@@ -112,7 +113,8 @@ because the 800 ps budgets on both sides leave no time for a path from a
 valid to a ready. It serves one access at a time. When a write and a read are both
 waiting, the write goes first.
 
-Responses are OKAY (0) or SLVERR (2). An address whose bits 1:0 are not zero
+Responses are OKAY (0) or SLVERR (2). ``s_axi_rdata`` is undefined while
+``s_axi_rvalid`` is low and in a SLVERR response. An address whose bits 1:0 are not zero
 gets SLVERR and has no effect. An address that names no register reads zero
 and ignores writes, with OKAY.
 
@@ -168,6 +170,11 @@ register access: address accepted to ``bvalid`` or ``rvalid``    at most 3
 last line of a meshlet accepted, block idle, to its first lane  9 ``clk``
 request
 lane request to output register (gather latency), every bank    6 ``clk``
+the clock in which ``tri_valid`` and ``tri_last`` are high, to   1 ``clk``
+``desc_ready`` high again when that beat freed the only free
+slot
+``tri_credit`` sampled high, to the credit counted in            1 ``clk``
+``STATUS``
 last line accepted, block idle, to the first beat's             15 ``clk``
 ``tri_valid`` (the output register loads at that edge)
 =============================================================== ===========

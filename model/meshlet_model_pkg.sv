@@ -1,5 +1,7 @@
 // Meshlet decoder reference model
 
+`timescale 1ns / 1ps
+
 package meshlet_model_pkg;
 
   localparam int LANES = 7;

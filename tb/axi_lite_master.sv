@@ -1,5 +1,7 @@
 // AXI4-Lite master
 
+`timescale 1ns / 1ps
+
 module axi_lite_master (
   input  logic        clk,
   input  logic        axi_clk,
@@ -182,6 +184,10 @@ module axi_lite_master (
   always @(posedge axi_clk) begin
     bit write_taken;
     bit read_taken;
+    if (checking && axi_rst_n && s_axi_awvalid && s_axi_awready && address_seen)
+      bench_fail($sformatf("AXI address taken again before its data at cycle %0d", cycle));
+    if (checking && axi_rst_n && s_axi_wvalid && s_axi_wready && data_seen)
+      bench_fail($sformatf("AXI data taken again before its address at cycle %0d", cycle));
     if (s_axi_awvalid && s_axi_awready)
       address_seen = 1'b1;
     if (s_axi_wvalid && s_axi_wready)
@@ -208,10 +214,6 @@ module axi_lite_master (
       reset_samples = 0;
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
         bench_fail($sformatf("AXI handshake output unknown at cycle %0d", cycle));
-      if (s_axi_awvalid && s_axi_awready && !(s_axi_wvalid && s_axi_wready))
-        bench_fail($sformatf("AXI address taken without its data at cycle %0d", cycle));
-      if (s_axi_wvalid && s_axi_wready && !(s_axi_awvalid && s_axi_awready))
-        bench_fail($sformatf("AXI data taken without its address at cycle %0d", cycle));
       if (write_taken && write_outstanding)
         bench_fail($sformatf("AXI write taken while another is in flight at cycle %0d", cycle));
       if (read_taken && read_outstanding)

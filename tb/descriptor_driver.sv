@@ -1,8 +1,9 @@
 // Descriptor driver
 
+`timescale 1ns / 1ps
+
 module descriptor_driver (
   input  logic         clk,
-  input  int           cycle,
   output logic         desc_valid,
   input  logic         desc_ready,
   output logic [127:0] desc_data
@@ -17,17 +18,14 @@ module descriptor_driver (
   int  gap_percent = 0;
   bit  hold = 1'b0;
 
-  int  accepted = 0;
-  int  last_accept_cycle = -1;
 
-  logic next_desc_valid;
-  logic [127:0] next_desc_data;
+  // Outputs for the next falling edge
+  logic         next_desc_valid = 1'b0;
+  logic [127:0] next_desc_data = '0;
 
   initial begin
     desc_valid = 1'b0;
     desc_data = '0;
-    next_desc_valid = desc_valid;
-    next_desc_data = desc_data;
   end
 
   function automatic void reseed(int seed);
@@ -39,11 +37,8 @@ module descriptor_driver (
   endfunction
 
   always @(posedge clk) begin
-    if (desc_valid && desc_ready) begin
+    if (desc_valid && desc_ready)
       void'(queue.pop_front());
-      accepted++;
-      last_accept_cycle = cycle;
-    end
 
     // Hold an offer until it is taken
     if (!(desc_valid && !desc_ready)) begin

@@ -1,5 +1,7 @@
 // L2 model
 
+`timescale 1ns / 1ps
+
 module l2_model (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,20 +40,17 @@ module l2_model (
   int  requests_taken = 0;
   int  lines_returned = 0;
 
-  logic next_l2_req_ready;
-  logic next_l2_rsp_valid;
-  logic [511:0] next_l2_rsp_data;
-  logic [8:0] next_l2_rsp_tag;
+  // Outputs for the next falling edge
+  logic         next_l2_req_ready = 1'b0;
+  logic         next_l2_rsp_valid = 1'b0;
+  logic [511:0] next_l2_rsp_data = '0;
+  logic [8:0]   next_l2_rsp_tag = '0;
 
   initial begin
     l2_req_ready = 1'b0;
     l2_rsp_valid = 1'b0;
     l2_rsp_data = '0;
     l2_rsp_tag = '0;
-    next_l2_req_ready = l2_req_ready;
-    next_l2_rsp_valid = l2_rsp_valid;
-    next_l2_rsp_data = l2_rsp_data;
-    next_l2_rsp_tag = l2_rsp_tag;
   end
 
   function automatic void reseed(int seed);

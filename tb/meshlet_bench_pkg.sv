@@ -1,5 +1,7 @@
 // Meshlet decoder bench support
 
+`timescale 1ns / 1ps
+
 package meshlet_bench_pkg;
 
   import meshlet_model_pkg::*;
@@ -108,7 +110,6 @@ package meshlet_bench_pkg;
     // Lay the codes, bytes and positions out in lines
     function void finish(random_source source, bit [33:0] connectivity_base, bit [33:0] position_base,
                          int vertex_last, int byte_length, bit [15:0] tag);
-      int line_count;
       descriptor = '0;
       descriptor.position_base = position_base;
       descriptor.connectivity_base = connectivity_base;
@@ -148,6 +149,8 @@ package meshlet_bench_pkg;
     random_source source;
     bit [23:0]    address_counter;
     int           tag_counter;
+    bit [33:0]    used_start [$];
+    int           used_count [$];
 
     function new(int seed);
       source = new(seed);
@@ -155,9 +158,23 @@ package meshlet_bench_pkg;
       tag_counter = 0;
     endfunction
 
+    // Place some ranges just below a power of two, so that the line count carries far
     function bit [33:0] allocate_lines(int count);
-      bit [33:0] base = {10'(source.next()), address_counter};
-      address_counter += 24'(count + source.range(0, 3));
+      bit [33:0] base;
+      if (source.percent(30)) begin
+        int power = source.range(6, 33);
+        base = (34'(source.next()) << power) - 34'(source.range(1, count));
+        if (35'(base) + 35'(count) > 35'h3_FFFF_FFFF)
+          return allocate_lines(count);
+      end else begin
+        base = {10'(source.next()), address_counter};
+        address_counter += 24'(count + source.range(0, 3));
+      end
+      foreach (used_start[i])
+        if (base < used_start[i] + 34'(used_count[i]) && used_start[i] < base + 34'(count))
+          return allocate_lines(count);
+      used_start.push_back(base);
+      used_count.push_back(count);
       return base;
     endfunction
 

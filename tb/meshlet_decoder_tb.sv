@@ -1,5 +1,7 @@
 // Meshlet decoder testbench
 
+`timescale 1ns / 1ps
+
 module meshlet_decoder_tb;
 
   import meshlet_model_pkg::*;
@@ -126,7 +128,6 @@ module meshlet_decoder_tb;
   // Models around the block
   descriptor_driver u_descriptors (
     .clk        (clk),
-    .cycle      (cycle),
     .desc_valid (desc_valid),
     .desc_ready (desc_ready),
     .desc_data  (desc_data)
@@ -258,6 +259,7 @@ module meshlet_decoder_tb;
   bit        scratch_uncertain = 1'b0;
   bit [3:0]  error_certain = '0;
   bit [3:0]  error_possible = '0;
+  int        error_clear_cycle [4];
   int        clear_early [4];
   int        clear_late [4];
 
@@ -265,6 +267,7 @@ module meshlet_decoder_tb;
     foreach (clear_early[i]) begin
       clear_early[i] = 0;
       clear_late[i] = 0;
+      error_clear_cycle[i] = 0;
     end
     foreach (occupancy_after[i]) begin
       occupancy_after[i] = 0;
@@ -403,7 +406,9 @@ module meshlet_decoder_tb;
       if (record.beat_index != record.prediction.beats.size())
         bench_fail($sformatf("%s: tri_last before the meshlet's last beat", where));
       record.last_beat_cycle = cycle;
-      error_certain |= record.prediction.errors;
+      for (int b = 0; b < 4; b++)
+        if (record.prediction.errors[b] && record.accept_cycle > error_clear_cycle[b])
+          error_certain[b] = 1'b1;
       void'(resident.pop_front());
       finished.push_back(record);
       return 1'b1;
@@ -465,6 +470,7 @@ module meshlet_decoder_tb;
       foreach (clear_early[i]) begin
         clear_early[i] = cycle;
         clear_late[i] = cycle;
+        error_clear_cycle[i] = cycle;
       end
       occupancy_after[history_index(cycle - 1)] = 0;
     end else begin
@@ -817,8 +823,14 @@ module meshlet_decoder_tb;
         end
         REGISTER_ERROR: begin
           if (strobe != '0) begin
+            // Keep the bits that meshlets still in the block may set again
             error_certain &= ~data[3:0];
             error_possible &= ~data[3:0];
+            foreach (resident[i])
+              error_possible |= resident[i].prediction.errors;
+            for (int b = 0; b < 4; b++)
+              if (data[b])
+                error_clear_cycle[b] = result.response_cycle;
           end
         end
         default: begin
@@ -1017,6 +1029,10 @@ module meshlet_decoder_tb;
       bench_fail($sformatf("workload sent %0d triangles, expected %0d", triangles_seen, 64 * 210));
     if (figure < 0.75)
       bench_fail($sformatf("triangles per lane and clock %0.3f is below 0.75", figure));
+
+    // Crossings and meshlet changes cost no clock, so no clock goes without a beat
+    if (clocks != beats_seen)
+      bench_fail($sformatf("%0d clocks without a beat between the first beat and the last", clocks - beats_seen));
   endtask
 
   // Gather latency per bank with the block idle
@@ -1485,9 +1501,9 @@ module meshlet_decoder_tb;
 
     // Heavy conflicts from bank-ordered vertices
     u_setup.consume_percent = 80;
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < 20; i++)
       void'(send(random_within(8, 120, 16, 256, 10, 50, 80, 80, 2, 2)));
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 6; i++)
       void'(send(random_within(30, 90, 256, 256, 100, 100, 90, 90, 1, 1)));
   endtask
 
@@ -1620,7 +1636,7 @@ module meshlet_decoder_tb;
     void'(send(random_meshlet(256, 256, 100, 90, 0)));
     void'(send(random_meshlet(256, 256, 5, 70, 1)));
     void'(send(random_meshlet(256, 256, 30, 50, 2)));
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < 30; i++)
       void'(send(random_within(1, 256, 1, 256, 0, 100, 0, 100, 0, 2)));
   endtask
 
@@ -1682,12 +1698,18 @@ module meshlet_decoder_tb;
 
   // Poll registers in the background
   bit polling = 1'b0;
+  bit polling_writes = 1'b0;
 
   task automatic poll_registers();
     bit [11:0] choices [7] = '{REGISTER_STATUS, REGISTER_BEATS, REGISTER_TRIANGLES, REGISTER_MESHLETS,
                                REGISTER_CREDIT_WAIT, REGISTER_ERROR, REGISTER_SCRATCH};
+    access_t   result;
     while (polling) begin
-      check_register(choices[source.range(0, 6)]);
+      bit [11:0] address = choices[source.range(0, 6)];
+      if (polling_writes && source.percent(25))
+        register_write(address, source.next(), 4'(source.range(0, 15)), result);
+      else
+        check_register(address);
       repeat (source.range(0, 20)) @(posedge axi_clk);
     end
   endtask
@@ -1704,10 +1726,11 @@ module meshlet_decoder_tb;
     u_descriptors.gap_percent = 40;
     u_axi.response_delay_max = 3;
     polling = 1'b1;
+    polling_writes = 1'b1;
     fork
       poll_registers();
     join_none
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 120; i++) begin
       void'(send(random_shape()));
       if (i % 8 == 7) begin
         u_l2.latency_spread = source.range(0, 200);
@@ -1718,6 +1741,7 @@ module meshlet_decoder_tb;
     while (offered.size() > 0)
       @(posedge clk);
     polling = 1'b0;
+    polling_writes = 1'b0;
     wait_quiet();
     u_axi.response_delay_max = 0;
   endtask
@@ -1811,7 +1835,7 @@ module meshlet_decoder_tb;
 
     // Mixed traffic with errors among good meshlets
     u_setup.consume_percent = 70;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 30; i++) begin
       stimulus = random_shape();
       case (source.range(0, 5))
         0: stimulus.descriptor.reserved = 18'(source.next());
@@ -1947,6 +1971,8 @@ module meshlet_decoder_tb;
   task automatic finish_bench();
     $display("summary: %0d meshlets, %0d beats, %0d triangles, %0d core resets, %0d descriptors dropped by them, cycle %0d",
              meshlets_seen, beats_seen, triangles_seen, core_resets, dropped_descriptors, cycle);
+    $display("primitive setup took %0d beats and returned %0d credits, the L2 took %0d requests and returned %0d lines",
+             u_setup.beats_received, u_setup.credits_returned, u_l2.requests_taken, u_l2.lines_returned);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1992,8 +2018,10 @@ module meshlet_decoder_tb;
       "gather_latency": test_gather_latency();
       "core_reset":     test_core_reset();
       "axi_reset":      test_axi_reset();
-      "idle_reset":     test_idle_reset();
-      "conflicts":      test_conflicts();
+      "idle_reset",
+      "idle_resets":    test_idle_reset();
+      "conflicts",
+      "bank_conflicts": test_conflicts();
       "credits":        test_credits();
       "codes":          test_codes();
       "slot_reuse":     test_slot_reuse();

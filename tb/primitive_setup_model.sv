@@ -1,5 +1,7 @@
 // Primitive setup model
 
+`timescale 1ns / 1ps
+
 module primitive_setup_model (
   input  logic clk,
   input  logic rst_n,
@@ -24,11 +26,11 @@ module primitive_setup_model (
   int  beats_received = 0;
   int  credits_returned = 0;
 
-  logic next_tri_credit;
+  // Output for the next falling edge
+  logic next_tri_credit = 1'b0;
 
   initial begin
     tri_credit = 1'b0;
-    next_tri_credit = tri_credit;
   end
 
   function automatic void reseed(int seed);
