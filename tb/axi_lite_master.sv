@@ -35,6 +35,7 @@ module axi_lite_master (
   // Settings
   int  response_delay_max = 0;
   int  data_skew = 0;
+  bit  chained = 1'b0;
 
   // Monitor state
   bit        outstanding = 1'b0;
@@ -79,7 +80,9 @@ module axi_lite_master (
     bit address_pending = 1'b1;
     bit data_pending = 1'b1;
     result = '{default: 0};
-    @(posedge axi_clk);
+    // Offer a chained access in the clock after the last response
+    if (!chained)
+      @(posedge axi_clk);
     @(negedge clk);
 
     // Offer each channel after its delay and withdraw it once taken
@@ -146,7 +149,8 @@ module axi_lite_master (
   // Read one register
   task automatic read(input bit [11:0] address, output access_t result);
     result = '{default: 0};
-    @(posedge axi_clk);
+    if (!chained)
+      @(posedge axi_clk);
     @(negedge clk);
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;

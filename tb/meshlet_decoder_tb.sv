@@ -1176,6 +1176,7 @@ module meshlet_decoder_tb;
   task automatic test_core_reset();
     access_t result;
     int      mark;
+    int      expected_beats;
     u_l2.latency = 20;
     u_l2.latency_spread = 10;
     u_setup.consume_percent = 70;
@@ -1195,13 +1196,21 @@ module meshlet_decoder_tb;
     if (first_accept_cycle != reset_release_cycle + 4)
       bench_fail($sformatf("descriptor taken at cycle %0d after reset release at %0d, expected the fifth edge",
                            first_accept_cycle, reset_release_cycle));
-    mark = beats_seen;
-    while (beats_seen < mark + TRI_CREDITS)
+    // Expect a beat for each credit, or every beat left when the meshlets hold fewer
+    mark = beat_base;
+    expected_beats = beats_seen - mark;
+    foreach (offered[i])
+      expected_beats += offered[i].prediction.beats.size();
+    foreach (resident[i])
+      expected_beats += resident[i].prediction.beats.size() - resident[i].beat_index;
+    if (expected_beats > TRI_CREDITS)
+      expected_beats = TRI_CREDITS;
+    while (beats_seen < mark + expected_beats)
       @(posedge clk);
     wait_cycles(80);
-    if (beats_seen != mark + TRI_CREDITS)
+    if (beats_seen != mark + expected_beats)
       bench_fail($sformatf("%0d beats after the reset with no credit returned, expected %0d",
-                           beats_seen - mark, TRI_CREDITS));
+                           beats_seen - mark, expected_beats));
     check_register(REGISTER_STATUS);
     check_register(REGISTER_SCRATCH);
     u_setup.withhold = 1'b0;
@@ -1861,9 +1870,100 @@ module meshlet_decoder_tb;
   access_t pair_write;
   access_t pair_read;
 
+  // Write and read every unmapped address one bit away from a register
+  task automatic check_neighbours();
+    bit [11:0] registers [9] = '{REGISTER_ID, REGISTER_CONTROL, REGISTER_STATUS, REGISTER_ERROR, REGISTER_MESHLETS,
+                                 REGISTER_TRIANGLES, REGISTER_BEATS, REGISTER_CREDIT_WAIT, REGISTER_SCRATCH};
+    access_t   held [9];
+    access_t   result;
+    int        neighbours = 0;
+
+    // Note every register, none of which may read zero here
+    foreach (registers[i]) begin
+      register_read(registers[i], held[i]);
+      if (held[i].data == '0)
+        bench_fail($sformatf("register %03h reads zero before its neighbours are written", registers[i]));
+    end
+
+    // Write ones to each neighbour, then read it back as zero
+    foreach (registers[i]) begin
+      for (int bit_number = 2; bit_number < 12; bit_number++) begin
+        bit [11:0] neighbour = registers[i] ^ (12'h1 << bit_number);
+        if (neighbour <= REGISTER_SCRATCH)
+          continue;
+        register_write(neighbour, 32'hFFFF_FFFE, 4'hF, result);
+        check_register(neighbour);
+        neighbours++;
+      end
+    end
+
+    foreach (registers[i])
+      expect_register(registers[i], held[i].data);
+    $display("registers: %0d unmapped neighbours written and read by cycle %0d", neighbours, cycle);
+  endtask
+
+  // Run accesses to different registers with no idle clock between them
+  task automatic chained_accesses(int count);
+    bit [11:0] readable [6] = '{REGISTER_ID, REGISTER_CONTROL, REGISTER_STATUS, REGISTER_SCRATCH, 12'h820, 12'h024};
+    bit [11:0] writable [3] = '{REGISTER_SCRATCH, REGISTER_CONTROL, 12'h820};
+    bit [11:0] previous = 12'hFFF;
+    int        last_response = -100;
+    int        adjacent = 0;
+    int        saved_delay = u_axi.response_delay_max;
+
+    u_axi.response_delay_max = 0;
+    u_axi.chained = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      bit        write = source.percent(50);
+      bit [11:0] address;
+      bit [31:0] data = source.next();
+      bit [3:0]  strobe = 4'(source.range(1, 15));
+      bit [31:0] expected = '0;
+      access_t   result;
+
+      // Pick a register other than the last one
+      do
+        address = write ? writable[source.range(0, 2)] : readable[source.range(0, 5)];
+      while (address == previous);
+      previous = address;
+
+      if (write) begin
+        if (address == REGISTER_CONTROL)
+          data[0] = 1'b1;
+        u_axi.write(address, data, strobe, result);
+        if (result.response !== RESPONSE_OKAY)
+          bench_fail($sformatf("chained write %03h answered %0d at cycle %0d", address, result.response,
+                               result.response_cycle));
+        if (address == REGISTER_SCRATCH)
+          for (int b = 0; b < 4; b++)
+            if (strobe[b])
+              scratch_expected[8 * b +: 8] = data[8 * b +: 8];
+      end else begin
+        case (address)
+          REGISTER_ID:      expected = ID_VALUE;
+          REGISTER_CONTROL: expected = 32'h0000_0001;
+          REGISTER_STATUS:  expected = 32'h000C_0001;
+          REGISTER_SCRATCH: expected = scratch_expected;
+          default:          expected = '0;
+        endcase
+        u_axi.read(address, result);
+        if (result.response !== RESPONSE_OKAY || result.data !== expected)
+          bench_fail($sformatf("chained read %03h gave %08h (response %0d) at cycle %0d, expected %08h", address,
+                               result.data, result.response, result.response_cycle, expected));
+      end
+      if (result.accept_cycle == last_response + 2)
+        adjacent++;
+      last_response = result.response_cycle;
+    end
+    u_axi.chained = 1'b0;
+    u_axi.response_delay_max = saved_delay;
+    $display("registers: %0d chained accesses, %0d taken in the clock after the last response", count, adjacent);
+  endtask
+
   task automatic test_registers();
-    access_t result;
-    bit [11:0] unmapped [8] = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h104, 12'h420, 12'h804, 12'hFFC};
+    access_t         result;
+    meshlet_stimulus stimulus;
+    bit [11:0]       unmapped [8] = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h104, 12'h420, 12'h804, 12'hFFC};
 
     check_reset_values();
 
@@ -1963,6 +2063,30 @@ module meshlet_decoder_tb;
     u_setup.withhold = 1'b0;
     wait_quiet();
     check_all_registers();
+
+    // Set every ERROR bit for the neighbour checks
+    stimulus = new();
+    stimulus.restart(1, 2, 3);
+    stimulus.step(1, 30);
+    stimulus.step(2, 4);
+    place(stimulus, 9, stimulus.stream.size());
+    stimulus.connectivity[0][1:0] = 2'd3;
+    stimulus.descriptor.byte_length = 10'd9;
+    stimulus.descriptor.reserved = 18'h3FFFF;
+    void'(send(stimulus));
+    wait_quiet();
+    expect_register(REGISTER_ERROR, 32'hF);
+
+    // Unmapped addresses near each register
+    register_write(REGISTER_SCRATCH, 32'h5A5A_A5A5, 4'hF, result);
+    check_neighbours();
+
+    // Back-to-back accesses with the block idle
+    chained_accesses(64);
+    check_all_registers();
+
+    register_write(REGISTER_ERROR, 32'hF, 4'hF, result);
+    expect_register(REGISTER_ERROR, 32'h0);
     clear_counters();
     check_all_registers();
   endtask
