@@ -18,3 +18,53 @@ reset-x:
 	@echo "reset-x: four-state reset check on $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST),the RTL)"
 	$(POPPY) sim -f $(SIM_DIR)/reset_x.f --top reset_x_tb --seed 1 2>&1 | tee $(SIM_DIR)/reset_x.log | grep "reset_x:"
 	@grep -q "reset_x: PASS" $(SIM_DIR)/reset_x.log
+
+# Scan shift through every chain of a netlist, in four states
+SCAN_SHIFT_NETLIST ?= $(BUILD_DIR)/place/place.v
+SCAN_SHIFT_DIR := $(SIM_DIR)/scan_shift
+SCAN_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+.PHONY: scan-shift scan-shift-cases
+
+# Gather the kit's cell models for all three thresholds, less the clock gate modelled in tb/models
+$(SCAN_SHIFT_DIR)/cells.v: tests/scan_shift/cell_models.py $(SCAN_KIT_MODELS)
+	@mkdir -p $(@D)
+	python3 tests/scan_shift/cell_models.py $(SCAN_KIT_MODELS) --skip ICGx1_ASAP7_75t_R --output $@
+
+# Trace the chains of a netlist and shift through them: $(call scan_shift_run,netlist,name)
+define scan_shift_run
+python3 tests/scan_shift/scan_chains.py $(1) --plusargs $(SCAN_SHIFT_DIR)/$(2)_chains.f \
+	  && printf '%s\n' $(1) $(SCAN_SHIFT_DIR)/cells.v $(SIM_MODELS) \
+	    tests/scan_shift/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/$(2).f \
+	  && $(POPPY) sim -f $(SCAN_SHIFT_DIR)/$(2).f -f $(SCAN_SHIFT_DIR)/$(2)_chains.f --top scan_shift_tb \
+	    --seed 1 > $(SCAN_SHIFT_DIR)/$(2).log 2>&1
+endef
+
+scan-shift: $(SCAN_SHIFT_DIR)/cells.v
+	@test -f $(SCAN_SHIFT_NETLIST) || { echo "scan-shift: no netlist $(SCAN_SHIFT_NETLIST)" >&2; exit 1; }
+	@echo "scan-shift: four-state shift through the chains of $(SCAN_SHIFT_NETLIST)"
+	@start=$$(date +%s); \
+	{ $(call scan_shift_run,$(SCAN_SHIFT_NETLIST),scan_shift); }; status=$$?; \
+	grep "scan_shift:" $(SCAN_SHIFT_DIR)/scan_shift.log; \
+	echo "scan-shift: $$(( $$(date +%s) - start )) s, log in $(SCAN_SHIFT_DIR)/scan_shift.log"; \
+	test $$status -eq 0 && grep -q "scan_shift: PASS" $(SCAN_SHIFT_DIR)/scan_shift.log
+
+# Each bad case edits a copy of the netlist and must fail with its own message
+scan-shift-cases: $(SCAN_SHIFT_DIR)/cells.v
+	@test -f $(SCAN_SHIFT_NETLIST) || { echo "scan-shift-cases: no netlist $(SCAN_SHIFT_NETLIST)" >&2; exit 1; }
+	@passed=0; failed=0; \
+	for case in tests/cases/scan_shift_*; do \
+	  name=$$(basename $$case); \
+	  sed -f $$case/edit.sed $(SCAN_SHIFT_NETLIST) > $(SCAN_SHIFT_DIR)/$${name}.v; \
+	  { $(call scan_shift_run,$(SCAN_SHIFT_DIR)/$${name}.v,$${name}); }; \
+	  status=$$?; \
+	  grep "scan_shift: .*FAIL" $(SCAN_SHIFT_DIR)/$$name.log; \
+	  if [ $$status -ne 0 ] && grep -q -E -f $$case/expect $(SCAN_SHIFT_DIR)/$$name.log; then \
+	    echo "$$name: failed as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: exit $$status, expected failure not seen (see $(SCAN_SHIFT_DIR)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
