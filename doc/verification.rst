@@ -1,0 +1,118 @@
+Verification
+============
+
+The block is verified by a self-checking bench written from the
+specification, against a reference model (``model/meshlet_model_pkg.sv``)
+that decodes each meshlet and predicts every beat: the triangles of each
+lane, the positions that each beat carries, ``tri_last`` and the ``ERROR``
+bits. The bench checks every beat and every register read against the
+model, and the link's rules on every clock (fields zero outside their
+masks and while ``tri_valid`` is low, at most 12 beats held by primitive
+setup).
+
+Runs
+----
+
+The bench has twelve runs, named by their plusargs. All twelve pass on the
+RTL in Verilator and in the four-state simulator, and take about one second
+together in Verilator after a build of about 90 seconds.
+
+=================== ==========================================================
+Run                 What it drives and checks
+=================== ==========================================================
+``workload``        64 strip meshlets (16 x 8 grid, 7 strips of 30 triangles,
+                    vertices in first-use order), L2 latency 100 clocks then
+                    a line per clock, a credit per clock; throughput figure
+``gather_latency``  one-triangle meshlets covering every bank, block idle;
+                    latency of each bank and its spread
+``core_reset``      core reset alone in mid-traffic, with a register access
+                    pending across the domains, an AXI write in the clock the
+                    reset is first sampled, and a descriptor offered from the
+                    first clock after it
+``axi_reset``       AXI reset alone in mid-traffic; core traffic undisturbed,
+                    no false register access, AXI accepted at the stated clock
+``idle_reset``      a core reset while each unit is idle in turn
+``conflicts``       restarts whose new vertices share a bank, in lane 0 and in
+                    the last lane, conflicts across lanes, and restart
+                    (0, 16, 1) followed by a triangle that adds vertex 2
+``credits``         credits withheld, returned late and with idle gaps
+``codes``           every code, and a restart in every lane
+``slot_reuse``      a slot freed and refilled while credits are withheld for
+                    300 clocks with a meshlet's last group in the issue queue
+``random``          random meshlets and out-of-order L2 returns with random
+                    latency
+``malformed``       each case of the specification's malformed-input table,
+                    with its ``ERROR`` bit
+``registers``       every register, strobes, W1C, counter clears, unaligned
+                    and unmapped addresses (every neighbour address of each
+                    register), simultaneous read and write, and 64 accesses
+                    offered in the clock after the last response
+=================== ==========================================================
+
+Figures
+-------
+
+=============================== ============ ==============================
+Figure                          Value        Run
+=============================== ============ ==============================
+triangles per lane per clock    0.968        ``workload``, RTL and routed
+                                             netlist of run 3
+gather latency, worst bank      6 clocks     ``gather_latency``, RTL and
+                                             routed netlist of run 3
+gather latency spread           0 clocks     same
+=============================== ============ ==============================
+
+Coverage and mutants
+--------------------
+
+Line and branch coverage over the twelve runs, measured in Verilator during
+bench development, was 100% of lines and 98.6% of branches. The branches not
+reached are fixed by the ``LANES`` parameter in ``decode_lane``. The sign-off
+command's own coverage check is not yet part of CI.
+
+The sign-off command's mutant check passed (caught 26 of 30 or better over
+all modules and 14 of 20 or better in control logic). It left four
+survivors, which were each examined:
+
+- An address bit of the ``SCRATCH`` write decode stuck at 0. The
+  ``registers`` run now writes every unmapped neighbour address of each
+  register and checks that all registers keep their values, which catches
+  it (seen failing on a copy of the RTL with the mutation).
+- The AXI slave's wait for the core's acknowledge to fall (``settle_q``)
+  stuck at 0. With ``axi_clk`` at half of ``clk`` and in phase, the
+  acknowledge has always fallen half an AXI clock after the request falls,
+  so this wait never decides anything under the specified clocking. It
+  guards against a faster AXI clock, which the specification does not
+  allow. No bench run can catch it.
+- The duplicate-byte compare of the issue stage with byte 0 taken as always
+  valid. Lane 0 of every group is valid, and when its byte is not a new
+  index it names a vertex of the previous triangle, which the meshlet's
+  seen map already holds, so the compare cannot change which vertices are
+  new. No bench run can catch it.
+- A term of the decoder's prefetch bookkeeping (``!read_ahead``) stuck at 1.
+  The condition it guards cannot arise: the next code line is read only
+  after the byte-line reads of the current meshlet have caught up, which
+  rules out the state in which the term matters. No bench run can catch it.
+
+The last three are left as redundant logic in the RTL and listed here as a
+known weakness of the bench's reach; the RTL was not changed to remove
+them.
+
+Own checks
+----------
+
+=================== ===========================================================
+Check               Result
+=================== ===========================================================
+``reset-x``         no control output unknown after reset, RTL, four states
+``scan-shift``      all 32 chains shift intact on the placed netlist
+                    (14,092 flops: 31 chains of 450 or 451 on ``clk``, one of
+                    118 on ``axi_clk``); a broken chain fails it
+``check-floorplan`` utilization over the L, empty notch, pin sides, macro
+                    orientation, routing layers and chains; six bad layouts
+                    each fail it
+``bench-netlist``   ``gather_latency`` and ``workload`` on the routed netlist
+=================== ===========================================================
+
+The clock gates' test enable is ``scan_en``, which every bench run holds at
+0, so their test path is exercised only by the scan shift test.
