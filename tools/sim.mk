@@ -68,3 +68,25 @@ scan-shift-cases: $(SCAN_SHIFT_DIR)/cells.v
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Bench runs on a netlist, in four states: the gather latency of each bank and the throughput
+NETLIST_BENCH_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+NETLIST_BENCH_RUNS ?= gather_latency workload
+NETLIST_BENCH_DIR := $(SIM_DIR)/netlist_bench
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: bench-netlist
+bench-netlist: $(SCAN_SHIFT_DIR)/cells.v
+	@test -f $(NETLIST_BENCH_NETLIST) || { echo "bench-netlist: no netlist $(NETLIST_BENCH_NETLIST)" >&2; exit 1; }
+	@mkdir -p $(NETLIST_BENCH_DIR)
+	@printf '%s\n' $(NETLIST_BENCH_NETLIST) $(SCAN_SHIFT_DIR)/cells.v tb/models/ICGx1_ASAP7_75t_R.v $(BENCH_FILES) \
+	  > $(NETLIST_BENCH_DIR)/files.f
+	@failed=0; \
+	for run in $(NETLIST_BENCH_RUNS); do \
+	  echo "bench-netlist: +test=$$run on $(NETLIST_BENCH_NETLIST)"; \
+	  $(POPPY) sim -f $(NETLIST_BENCH_DIR)/files.f --top meshlet_decoder_tb --seed 1 +test=$$run +period_ns=0.888 \
+	    > $(NETLIST_BENCH_DIR)/$$run.log 2>&1; \
+	  grep -h "FIGURE\|BENCH" $(NETLIST_BENCH_DIR)/$$run.log; \
+	  grep -q "^BENCH PASS" $(NETLIST_BENCH_DIR)/$$run.log || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
