@@ -154,15 +154,15 @@ Cycle counts
 =============================================================== ===========
 Interval                                                        Clocks
 =============================================================== ===========
-core reset: first ``clk`` edge that samples ``rst_n`` low, to    1 ``clk``
+core reset: first ``clk`` edge that samples ``rst_n`` low, to    2 ``clk``
 ``desc_ready``, ``l2_rsp_ready``, ``l2_req_valid`` and
 ``tri_valid`` low
 core reset end: first ``clk`` edge that samples ``rst_n`` high,  4 ``clk``
 to ``desc_ready`` and ``l2_rsp_ready`` high (a transfer offered
 from the start is accepted at the 5th edge)
-AXI reset end: first ``axi_clk`` edge that samples               3 ``axi_clk``
+AXI reset end: first ``axi_clk`` edge that samples               4 ``axi_clk``
 ``axi_rst_n`` high, to ``s_axi_awready`` and ``s_axi_arready``
-high (accepted at the 4th edge)
+high (accepted at the 5th edge)
 core reset end to ``s_axi_awready`` and ``s_axi_arready`` high   at most 4
 (from the first ``clk`` edge that samples ``rst_n`` high)        ``axi_clk``
 register access: address accepted to ``bvalid`` or ``rvalid``    at most 3

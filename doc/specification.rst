@@ -245,8 +245,11 @@ At 7 lanes a strip meshlet of 210 triangles takes 30 decode clocks and about
 Resets
 ------
 
-Each reset is synchronized to its own clock. The core synchronizer has three
-stages and the AXI synchronizer two. Every register other than the
+Each reset is synchronized to its own clock by three stages. The first two
+form the synchronizer proper, and the first stage feeds nothing but the
+second, because it samples an asynchronous pin and may still be settling.
+The second stage gives the early reset that blocks the ports, and the third
+the reset of the logic. Every register other than the
 synchronizers uses a synchronous reset, and every clock gate is open while
 its domain's synchronized reset is asserted.
 
@@ -256,14 +259,15 @@ Core reset alone
 Every resident meshlet, queued triangle and counter is dropped, and the
 control registers return to their reset values. ``desc_ready``,
 ``l2_rsp_ready``, ``l2_req_valid`` and ``tri_valid`` are low from the clock
-after the first edge of ``clk`` that samples ``rst_n`` low, until the
+after the second edge of ``clk`` that samples ``rst_n`` low, one clock before
+the logic's reset, until the
 synchronized reset ends. The credit counter restarts at ``TRI_CREDITS``,
 because primitive setup shares ``rst_n`` and empties its buffer. The L2
 cancels this engine's outstanding requests on the same reset and returns
 nothing for them afterwards.
 
 The AXI slave keeps answering. A core-in-reset flag on ``axi_clk`` is set
-from the first stage of the core synchronizer and cleared from its last
+from the second stage of the core synchronizer and cleared from its last
 stage, so it rises no later than the core's reset and falls no earlier.
 While it is set, ``s_axi_awready`` and ``s_axi_arready`` are low, and an
 access accepted before the flag rose completes with SLVERR and no effect.

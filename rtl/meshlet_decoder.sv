@@ -69,7 +69,7 @@ module meshlet_decoder #(
     .reset_out   (core_reset)
   );
 
-  reset_sync #(.STAGES(2)) u_axi_reset_sync (
+  reset_sync #(.STAGES(3)) u_axi_reset_sync (
     .clk         (axi_clk),
     .reset_in_n  (axi_rst_n),
     .reset_first (axi_reset_first),

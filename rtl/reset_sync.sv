@@ -16,7 +16,8 @@ module reset_sync #(
     stage_n <= {stage_n[STAGES-2:0], reset_in_n};
   end
 
-  assign reset_first = ~stage_n[0];
+  // Take the early reset from the second stage, since the first may still be settling
+  assign reset_first = ~stage_n[1];
   assign reset_out = ~stage_n[STAGES-1];
 
 endmodule

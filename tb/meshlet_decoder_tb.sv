@@ -1329,8 +1329,8 @@ module meshlet_decoder_tb;
       begin
         access_t held;
         u_axi.read(REGISTER_ID, held);
-        if (held.accept_cycle != release_cycle + 6)
-          bench_fail($sformatf("read taken at cycle %0d, AXI reset released at %0d, expected the fourth edge",
+        if (held.accept_cycle != release_cycle + 8)
+          bench_fail($sformatf("read taken at cycle %0d, AXI reset released at %0d, expected the fifth edge",
                                held.accept_cycle, release_cycle));
         if (held.data !== ID_VALUE)
           bench_fail($sformatf("ID reads %08h after the AXI reset", held.data));
@@ -1352,8 +1352,8 @@ module meshlet_decoder_tb;
       begin
         access_t held;
         u_axi.write(REGISTER_SCRATCH, 32'h3333_3333, 4'h3, held);
-        if (held.accept_cycle != release_cycle + 6)
-          bench_fail($sformatf("write taken at cycle %0d, AXI reset released at %0d, expected the fourth edge",
+        if (held.accept_cycle != release_cycle + 8)
+          bench_fail($sformatf("write taken at cycle %0d, AXI reset released at %0d, expected the fifth edge",
                                held.accept_cycle, release_cycle));
       end
     join_none
