@@ -15,7 +15,7 @@ LANES ?=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all synth equivalence floorplan place bench ci signoff clean
+.PHONY: all synth equivalence floorplan place bench ci signoff own-checks clean
 all: synth
 
 # Tool rules: synthesis and equivalence (tools/synth.mk), layout (tools/layout.mk)
@@ -38,8 +38,8 @@ bench:
 # equivalence of the placed netlist, the early sign-off and the floorplan checks
 CI_PLACED := $(BUILD_DIR)/place/place
 ci:
-	@echo "ci: bench and mutants on the RTL"
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	@echo "ci: bench, coverage and mutants on the RTL"
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	@echo "ci: four-state reset check"
 	$(MAKE) reset-x
 	@echo "ci: synthesis, floorplan and placement"
@@ -52,9 +52,21 @@ ci:
 	$(MAKE) check-floorplan CHECK_DEF=$(CI_PLACED).def
 	$(MAKE) check-floorplan-cases CHECK_DEF=$(CI_PLACED).def
 
-# Sign-off of the whole block
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# Sign-off of the whole block: the flow to GDS, the sign-off command, then the
+# project's own checks on the final layout and netlist
+FINAL_BASE := $(BUILD_DIR)/final/$(DESIGN)
+signoff: final
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	$(MAKE) own-checks
+
+own-checks:
+	@echo "own checks: reset, scan, floorplan and bench runs on the final layout"
+	$(MAKE) reset-x
+	$(MAKE) reset-x RESET_X_NETLIST=$(FINAL_BASE).v
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_BASE).v
+	$(MAKE) scan-shift-cases SCAN_SHIFT_NETLIST=$(FINAL_BASE).v
+	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_BASE).def
+	$(MAKE) bench-netlist NETLIST_BENCH_NETLIST=$(FINAL_BASE).v
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -158,3 +158,175 @@ proc write_stage {directory name} {
   write_def $directory/$name.def
   write_verilog $directory/$name.v
 }
+
+# Report setup WNS and TNS and hold WNS of each clock at each corner, in ps
+proc report_corner_slacks {report_file {prefix ""}} {
+  set report [open $report_file a]
+  foreach corner $::corners {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      foreach {side delay} {setup max hold min} {
+        set paths [find_timing_paths -corner $corner -path_group $name -path_delay $delay]
+        if {[llength $paths] == 0} {
+          continue
+        }
+        set worst [get_property [lindex $paths 0] slack]
+        set total 0.0
+        foreach path [find_timing_paths -corner $corner -path_group $name -path_delay $delay \
+            -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        puts $report [format "%s%s_%s_%s_wns_ps %.1f" $prefix $corner $name $side $worst]
+        puts $report [format "%s%s_%s_%s_tns_ps %.1f" $prefix $corner $name $side $total]
+        puts [format "timing: %s%s %s %s WNS %.1f ps, TNS %.1f ps" $prefix $corner $name $side $worst $total]
+      }
+    }
+  }
+  close $report
+}
+
+# Return the registers on paths from or to ports, scan ports aside
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return $registers
+}
+
+# Return the clock arrival at each register's clock pin at a corner, macros aside, in ps
+proc register_arrivals {clock corner} {
+  set arrivals {}
+  dict for {pin time} [dict get [::clock_arrival::sinks $clock] $corner] {
+    if {[get_property [$pin instance] ref_name] ni $::flow::setup(macros)} {
+      dict set arrivals $pin $time
+    }
+  }
+  return $arrivals
+}
+
+# Report the clock arrival at the registers: mean, spread and the port registers' worst distance from the mean
+# Sign-off holds port registers to 5% of the period or 30 ps of the mean, whichever is more.
+proc report_clock_arrivals {report_file} {
+  set report [open $report_file a]
+  set at_ports [port_registers]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set bar [expr {max(0.05 * [get_property $clock period], 30.0)}]
+    foreach corner $::corners {
+      set pins [register_arrivals $name $corner]
+      set times [dict values $pins]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
+      set worst 0.0
+      set worst_pin ""
+      dict for {pin time} $pins {
+        set register [get_full_name [$pin instance]]
+        if {[dict exists $at_ports $register] && abs($time - $mean) > $worst} {
+          set worst [expr {abs($time - $mean)}]
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      puts $report [format "%s_%s_latency_ps %.1f" $corner $name $mean]
+      puts $report [format "%s_%s_spread_ps %.1f" $corner $name [expr {$late - $early}]]
+      puts $report [format "%s_%s_port_offset_ps %.1f" $corner $name $worst]
+      puts [format "clock: %s %s mean %.1f ps, from %.1f to %.1f, port registers within %.1f of %.1f ps (%s)" \
+        $corner $name $mean $early $late $worst $bar $worst_pin]
+    }
+  }
+  close $report
+}
+
+# Report the gcell edges that the global route's congestion report names, and stop on any
+proc report_overflow {congestion_file report_file {prefix ""}} {
+  set overflow 0
+  if {[file exists $congestion_file]} {
+    set stream [open $congestion_file]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr overflow
+      }
+    }
+    close $stream
+  }
+  set report [open $report_file a]
+  puts $report "${prefix}overflow_edges $overflow"
+  close $report
+  puts "route: ${prefix}overflow on $overflow gcell edges"
+  if {$overflow != 0} {
+    fail "global route ends with overflow on $overflow gcell edges"
+  }
+}
+
+# Check the routed design against the rules, and report the count of violations
+proc report_violations {drc_file report_file} {
+  drt::check_drc -output_file $drc_file
+  set count 0
+  if {[file exists $drc_file]} {
+    set stream [open $drc_file]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $stream
+  }
+  set report [open $report_file a]
+  puts $report "drc_violations $count"
+  close $report
+  puts "route: $count violations"
+}
+
+# Stop on cells, wires, vias or straps in the notch
+proc check_notch_empty {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set notch_x [expr {round($::flow::floorplan(notch_x) * [$die xMax])}]
+  set notch_y [expr {round($::flow::floorplan(notch_y) * [$die yMax])}]
+  set found 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+      incr found
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMax] > $notch_x && [$sbox yMax] > $notch_y} {
+          incr found
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [[$shape cget -shape] getBox]
+        if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+          incr found
+        }
+      }
+    }
+  }
+  if {$found > 0} {
+    fail "$found cells or shapes reach into the notch"
+  }
+  puts "notch: empty"
+}

@@ -49,6 +49,10 @@ set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set channel $::flow::macros(channel)
 
+# Keep macros that stand back to back apart
+# Their supply pins run along the edges on M4 and would touch the neighbour's obstruction.
+set back_gap $::flow::macros(back_gap)
+
 # Step macros in y by rows and by M4 tracks at once, so that both the rows and the pins line up
 set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
 set row_dbu [$site getHeight]
@@ -66,7 +70,7 @@ set margin [expr {$::flow::macros(min_row) + $::flow::macros(halo)}]
 # The pins lie on the left edge, so MY turns them to the right.
 set conn_y [snap_down [expr {$height - $conn_height}] $y_step]
 set x 0.0
-foreach inst $conn_macros orient {MY R0 MY R0} gap [list $channel 0 $channel 0] {
+foreach inst $conn_macros orient {MY R0 MY R0} gap [list $channel $back_gap $channel $back_gap] {
   put_macro $inst $x $conn_y $orient
   set x [snap_up [expr {$x + $conn_width + $gap}] $site_width]
 }
@@ -90,22 +94,55 @@ if {$upper_bottom < 0} {
 }
 
 # Put banks 0 to 7 under the notch near the inner corner, two rows of two mirrored pairs
+# The lower row stands a bank and a channel to the right of the upper one. The upper row's first
+# channel then opens down to free rows, and two banks stand one above the other only twice, where
+# the wires between the arms must pass over them.
 set lower_x [snap_up [expr {$notch_x + $::flow::macros(corner_gap)}] $site_width]
-set y $notch_y
+set shift [snap_up [expr {$bank_width + $channel}] $site_width]
+set row_x $lower_x
+set right_end 0.0
+set y [expr {$notch_y - $::flow::macros(notch_gap)}]
 foreach {first second third fourth} $::flow::macros(lower_banks) {
   set y [snap_down [expr {$y - $bank_height}] $y_step]
-  set x $lower_x
-  foreach bank [list $first $second $third $fourth] orient {MY R0 MY R0} gap [list $channel 0 $channel 0] {
+  set x $row_x
+  foreach bank [list $first $second $third $fourth] orient {MY R0 MY R0} gap [list $channel $back_gap $channel 0] {
     put_macro [lindex $bank_macros $bank] $x $y $orient
+    set right_end [expr {max($right_end, $x + $bank_width)}]
     set x [snap_up [expr {$x + $bank_width + $gap}] $site_width]
   }
+  set row_x [expr {$lower_x + $shift}]
 }
+set x $right_end
 if {$width - $x < $margin} {
   fail [format "banks 0 to 7 leave %.2f um at the right edge, under %.2f" [expr {$width - $x}] $margin]
 }
 if {$y < 0} {
   fail "banks 0 to 7 do not fit under the notch"
 }
+
+# Cut the rows between banks 0 to 7 and the notch back to the notch edge
+# That strip is the only way on M2 and M4 from the banks' channels to the inner corner, and the
+# rails and cells of rows would take most of it.
+set banks_top 0
+foreach bank $::flow::macros(lower_banks) {
+  set banks_top [expr {max($banks_top, [[[lindex $bank_macros $bank] getBBox] yMax])}]
+}
+set gap_top $banks_top
+set gap_bottom 0
+foreach bank $::flow::macros(lower_banks) {
+  set box [[lindex $bank_macros $bank] getBBox]
+  if {[$box yMax] == $banks_top} {
+    set gap_top [expr {min($gap_top, [$box yMin])}]
+  } else {
+    set gap_bottom [expr {max($gap_bottom, [$box yMax])}]
+  }
+}
+cut_rows [expr {$banks_top + $row_dbu - 1}] [[$block getDieArea] yMax] $notch_x_dbu
+
+# Cut the rows in the narrow gap between the two rows of banks too
+# Where the rows of banks are offset, the keep-outs of both leave bits of rows too short for taps.
+set halo_dbu [expr {round($::flow::macros(halo) * $dbu)}]
+cut_rows [expr {$gap_bottom - $halo_dbu}] [expr {$gap_top + $halo_dbu}] $notch_x_dbu
 
 # Check that every bank is near the inner corner
 foreach inst $bank_macros {

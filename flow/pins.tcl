@@ -47,8 +47,9 @@ foreach clock $::flow::pins(clocks) {
 }
 
 # Spread the triangle link over the notch edge, alternating layers
+# The pins keep off the inner corner, where the wires from below turn up along the notch.
 set notch_pins [port_names $::flow::pins(notch)]
-set low [expr {$notch_y + $::flow::pins(end_margin)}]
+set low [expr {$notch_y + $::flow::pins(corner_margin)}]
 set high [expr {$height - $::flow::pins(end_margin)}]
 set pitch [expr {($high - $low) / [llength $notch_pins]}]
 set last {}
@@ -65,9 +66,10 @@ foreach name $notch_pins {
   incr index
 }
 
-# Place the L2 ports on the left edge below the connectivity macros, the rest on the bottom
+# Place the L2 ports on the left edge below the connectivity macros, the rest on the left arm's bottom
+# Ports under the lower arm would add their wires to those that pass the lower banks.
 set left_top [expr {$conn_y - $::flow::pins(end_margin)}]
 set_io_pin_constraint -pin_names [port_names $::flow::pins(left)] -region [format "left:0-%.3f" $left_top]
-set_io_pin_constraint -pin_names [port_names $::flow::pins(bottom)] -region bottom:*
+set_io_pin_constraint -pin_names [port_names $::flow::pins(bottom)] -region [format "bottom:0-%.3f" $notch_x]
 place_pins -hor_layers $::flow::pins(side_layers) -ver_layers $::flow::pins(bottom_layers) \
   -exclude top:* -exclude right:* -exclude [format "left:%.3f-%.3f" $left_top $height]

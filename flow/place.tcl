@@ -10,6 +10,30 @@ set_global_routing_layer_adjustment $::flow::setup(signal_layers) $::flow::place
 set placement_options [list -timing_driven -density $::flow::place(density) -overflow $::flow::place(overflow) \
   -random_seed $::flow::place(seed) -keep_resize_below_overflow $::flow::place(keep_resize_below_overflow)]
 
+# Keep most cells out of the strips under and over the banks below the notch while placing
+# Wires between the arms, and from the banks to the inner corner, pass the banks there or over
+# them on M6 alone. The blockages go before legalizing, since taps and end caps stand in them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set notch_x [expr {round($::flow::floorplan(notch_x) * [$die xMax])}]
+set notch_y [expr {round($::flow::floorplan(notch_y) * [$die yMax])}]
+set banks_bottom $notch_y
+set banks_top 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] >= $notch_x - [$box getDX]} {
+    set banks_bottom [expr {min($banks_bottom, [$box yMin])}]
+    set banks_top [expr {max($banks_top, [$box yMax])}]
+  }
+}
+set regions [list [list $notch_x 0 [$die xMax] $banks_bottom] [list $notch_x $banks_top [$die xMax] $notch_y]]
+set strips {}
+foreach region $regions {
+  lappend strips [create_blockage -region [lmap value $region {expr {double($value) / $dbu}}] \
+    -max_density $::flow::place(strip_density)]
+}
+
 # Place once to find where the flops go
 tee -variable placement_log [list global_placement {*}$placement_options]
 
@@ -24,6 +48,9 @@ set report [open $results/place.rpt w]
 puts $report "overflow $overflow"
 close $report
 report_clock_slacks $results/place.rpt global_
+foreach strip $strips {
+  odb::dbBlockage_destroy $strip
+}
 detailed_placement
 report_clock_slacks $results/place.rpt
 report_utilization $results/place.rpt

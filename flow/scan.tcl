@@ -247,3 +247,133 @@ proc scan_drop_tie {net} {
   }
   odb::dbNet_destroy $net
 }
+
+# Return the scan flop that a net feeds at SI, through buffers and inverters
+proc scan_next_flop {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set flop [scan_next_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    if {$flop ne ""} {
+      return $flop
+    }
+  }
+  return ""
+}
+
+# Return a chain's flops in order, from its scan input port
+proc scan_chain_flops {block index} {
+  set flops {}
+  set net [[$block findBTerm "$::flow::scan(input)\[$index\]"] getNet]
+  while {[set flop [scan_next_flop $net]] ne ""} {
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Remove buffers and inverters that drive nothing, with their output nets
+proc scan_drop_dead_cells {nets} {
+  foreach net $nets {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""
+        || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    scan_drop_dead_cells [list $input]
+  }
+}
+
+# Order each chain's flops by the clock net that they hang on, once the trees are built
+# Flops on one leaf of the tree shift with no skew between them, where a path between two leaves
+# needs hold cells. The flop that ends a chain drives a port, so of those that may end it, the
+# one clocked nearest the mean arrival does (offsets holds each flop's distance from the mean).
+proc reorder_scan_chains {offsets} {
+  set block [ord::get_db_block]
+  set transitions 0
+  for {set index 0} {$index < $::flow::scan(chains)} {incr index} {
+    set flops [scan_chain_flops $block $index]
+    if {[llength $flops] < 3} {
+      continue
+    }
+    set last ""
+    foreach flop $flops {
+      set name [$flop getName]
+      if {[dict exists $offsets $name] && ![scan_bad_end $flop]
+          && ($last eq "" || abs([dict get $offsets $name]) < abs([dict get $offsets [$last getName]]))} {
+        set last $flop
+      }
+    }
+    if {$last eq ""} {
+      set last [lindex $flops end]
+    }
+    set groups {}
+    set position 0
+    foreach flop $flops {
+      if {$flop ne $last} {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $position $flop]
+      }
+      incr position
+    }
+    set keyed {}
+    dict for {net members} $groups {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $keyed] {
+      foreach member [lindex $group 1] {
+        lappend order [lindex $member 1]
+      }
+    }
+    lappend order $last
+
+    # Wire the chain again, straight from each flop to the next and from the last to the port
+    set freed {}
+    set previous [[$block findBTerm "$::flow::scan(input)\[$index\]"] getNet]
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      set old [$si getNet]
+      if {$old ne $previous} {
+        $si disconnect
+        $si connect $previous
+        lappend freed $old
+      }
+      set previous [[$flop findITerm QN] getNet]
+    }
+    set out [$block findBTerm "$::flow::scan(output)\[$index\]"]
+    set old [$out getNet]
+    if {$old ne $previous} {
+      $out disconnect
+      $out connect $previous
+      lappend freed $old
+    }
+    scan_drop_dead_cells $freed
+    incr transitions [expr {[dict size $groups] - 1}]
+  }
+  puts "scan: chains ordered by clock leaf, $transitions changes of leaf"
+}

@@ -7,16 +7,20 @@ namespace eval flow {
   set setup(vts) {R L SL}
   set setup(macros) {fakeram_256x128 fakeregfile_128x64}
   set setup(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set setup(hold_cells) {HB*_ASAP7_75t_*}
   set setup(signal_layers) M2-M7
   set setup(clock_layers) M4-M7
   set setup(top_layer_rc) {M8 8.4e-3 M9 8.9e-3}
+  set setup(corner_process) {slow SS fast FF}
 
   # Floorplan
-  # The width is derived from the netlist until RTL freeze, when it is set here.
+  # Fix the width at RTL freeze: 50% utilization over the L of the frozen
+  # netlist (8,264 um2 of cells and 10,112 um2 of macros) gave 272.16 um.
   variable floorplan
-  set floorplan(width) ""
+  set floorplan(width) 272.16
   set floorplan(utilization) 0.50
   set floorplan(utilization_limit) 0.65
+  set floorplan(slvt_max_pct) 28
   set floorplan(aspect) 1.6
   set floorplan(notch_x) 0.6
   set floorplan(notch_y) 0.5
@@ -36,6 +40,7 @@ namespace eval flow {
   set pins(clock_spacing) 2.0
   set pins(length) 0.24
   set pins(end_margin) 1.0
+  set pins(corner_margin) 4.0
   set pins(clock_tolerance) 3.0
 
   # Macros
@@ -45,7 +50,9 @@ namespace eval flow {
   set macros(halo) 1.0
   set macros(min_row) 14.0
   set macros(channel) 16.2
-  set macros(corner_gap) 16.0
+  set macros(corner_gap) 0.0
+  set macros(notch_gap) 0.0
+  set macros(back_gap) 0.54
   set macros(bank_reach) 140.0
   set macros(lower_banks) {0 1 2 3 4 5 6 7}
   set macros(upper_banks) {8 9 10 11 12 13 14 15}
@@ -85,5 +92,48 @@ namespace eval flow {
   set place(seed) 1
   set place(layer_adjustment) 0.25
   set place(keep_resize_below_overflow) 1.0
+  set place(strip_density) 5
   set place(clock_wire_layer) M5
+
+  # Clock tree
+  # Macro clock pins join the tree after it is built, ahead of the registers by the lead.
+  variable cts
+  set cts(root_buffer) BUFx24_ASAP7_75t_L
+  set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set cts(max_skew) 25
+  set cts(max_slew) 60
+  set cts(delay_buffer) BUFx4_ASAP7_75t_L
+  set cts(delay_stage) 20
+  set cts(macro_clock_pins) {clk rclk wclk}
+  set cts(macro_buffer) BUFx12_ASAP7_75t_L
+  set cts(macro_clock_lead) 40
+  set cts(macro_stage_delay) 35
+  set cts(macro_wire_delay) 0.3
+  set cts(macro_reach) 80.0
+  set cts(setup_margin) 0
+  set cts(hold_margin) 5
+
+  # Routing
+  # Signals keep to M2 to M7, with M1 for pin access only.
+  variable route
+  set route(layer_adjustments) {M2 0.00 M3 0.00 M4 0.00 M5 0.00 M6 0.00 M7 0.00}
+  set route(congestion_iterations) 100
+  set route(setup_margin) 0
+  set route(hold_margin) 5
+  set route(bottom_layer) M2
+  set route(top_layer) M7
+  set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  set route(notch_pin_gap) 0.1
+  set route(held_layer) M6
+  set route(held_share) 0.6
+
+  # Power feed points
+  # One VDD and one VSS bump every 50 um each way, the VSS bumps half a pitch off the VDD bumps.
+  variable power
+  set power(bump_layer) M9
+  set power(bump_pitch) 50.0
+  set power(bump_pad) 16.0
+  set power(point_step) 4.0
+  set power(bumps) {VDD {25.0 25.0} VSS {50.0 50.0}}
 }

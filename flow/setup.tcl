@@ -5,14 +5,29 @@ source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 set platform $::env(PLATFORM_DIR)
 
-# Read the slow corner
-foreach vt $::flow::setup(vts) {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]] 0]
-  }
+# Read the stage's corners, the slow one alone unless the stage names more
+# The macros have only a typical view, which stands in at every corner.
+if {![info exists corners]} {
+  set corners slow
 }
-foreach macro $::flow::setup(macros) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set process [dict get $::flow::setup(corner_process) $corner]
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt $::flow::setup(vts) {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty {*}$corner_option \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro $::flow::setup(macros) {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # Read the design, or the database of the stage before

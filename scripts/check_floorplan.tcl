@@ -558,5 +558,26 @@ if {!$stitched} {
 }
 verdict scan $problems
 
+# Check the SLVT share of the standard cells
+set problems {}
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master isEndCap]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_pct [expr {$cells ? 100.0 * $slvt_cells / $cells : 0.0}]
+puts [format "slvt: %d of %d cells, %.1f%%" $slvt_cells $cells $slvt_pct]
+if {$slvt_pct > $::flow::floorplan(slvt_max_pct)} {
+  lappend problems [format "SLVT cells are %.1f%% of all cells, above %s%%" $slvt_pct $::flow::floorplan(slvt_max_pct)]
+}
+verdict slvt $problems
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

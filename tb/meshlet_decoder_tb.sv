@@ -625,7 +625,7 @@ module meshlet_decoder_tb;
   end
 
   // ------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus builders
 
   random_source   source;
   meshlet_builder builder;

@@ -1,0 +1,278 @@
+# Clock tree stage
+
+set corners {slow fast}
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/clock.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/guides.tcl
+set results $::env(RESULTS_DIR)
+set block [ord::get_db_block]
+set_routing_layers -signal $::flow::setup(signal_layers) -clock $::flow::setup(clock_layers)
+foreach {layer adjustment} $::flow::route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Take the macros' clock pins off their nets
+# The tree builder would give the macros a tree of their own, far earlier than the registers.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $::flow::cts(macro_clock_pins)} {
+        continue
+      }
+      dict lappend detached [$inst getName] [list [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# Return the arrival of a clock's rising edge at a pin, midway between early and late, in ps
+proc rise_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Return the mean clock arrival at a clock's registers, in ps
+proc register_latency {clock corner} {
+  set latencies [dict values [register_arrivals $clock $corner]]
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# Route globally and estimate wires from the routes
+# Clock wires routed round the banks come out far slower than their estimate from placement, so
+# the trees are judged and repaired on global routes.
+proc route_estimate {} {
+  set held [hold_bank_tracks]
+  global_route -congestion_iterations $::flow::route(congestion_iterations) -allow_congestion
+  release_bank_tracks $held
+  estimate_parasitics -global_routing
+}
+
+# Delay each shorter tree by a chain of buffers at its root, up to the latest tree's mean arrival
+# Each round adds most of the buffers still wanting, by the delay that the last round measured.
+proc balance_trees {corner} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set latencies {}
+  foreach clock [all_clocks] {
+    dict set latencies [get_name $clock] [register_latency [get_name $clock] $corner]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  dict for {clock latency} $latencies {
+    set bterm [$block findBTerm $clock]
+    lassign [$bterm getFirstPinLocation] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]]
+    set stage $::flow::cts(delay_stage)
+    set count 0
+    while {$target - $latency > $stage / 2.0} {
+      set added [expr {max(1, round(0.7 * ($target - $latency) / $stage))}]
+      for {set buffer 0} {$buffer < $added} {incr buffer} {
+        set_dont_touch [insert_buffer -buffer_cell $::flow::cts(delay_buffer) -net [[$bterm getNet] getName] \
+          -buffer_name clkdelay_${clock}_$count -net_name clkdelay_${clock}_$count -location $location]
+        incr count
+      }
+      detailed_placement
+      route_estimate
+      set later [register_latency $clock $corner]
+      set stage [expr {max($::flow::cts(delay_stage) / 2.0, ($later - $latency) / $added)}]
+      set latency $later
+    }
+    puts [format "clock: %s delayed by %d buffers to %.1f ps, against %.1f ps" $clock $count $latency $target]
+  }
+}
+
+# Return the nets of a clock's tree above its clock gates, each with its driver and arrival
+proc tree_nets {net corner} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set arrival [rise_arrival [get_pins [$inst getName]/Y] $corner]
+      if {$output ne "NULL" && $arrival ne ""} {
+        lappend found [list $output $inst $arrival]
+        lappend nets $output
+      }
+    }
+  }
+  return $found
+}
+
+# Pick the tree net from which a buffer at a pin reaches the target arrival best
+# A stage costs its offset and a share of the distance from the net's driver. Nets whose drivers
+# stand beyond the reach count only if none is nearer, since routes stray most on long clock wires.
+proc pick_tree_net {candidates x y target offset} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net driver arrival
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set guess [expr {$arrival + $offset + $::flow::cts(macro_wire_delay) * $distance}]
+    set cost [expr {abs($guess - $target) + ($distance > $::flow::cts(macro_reach) ? 1e6 + $distance : 0)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best [list $net $guess]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Return the mean clock arrival at the registers that feed a macro's data inputs, in ps
+proc feeding_latency {inst corner} {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    regsub {.*/} [get_full_name $pin] {} name
+    if {$name ni $::flow::cts(macro_clock_pins)} {
+      lappend inputs $pin
+    }
+  }
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq ""} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      set arrival [rise_arrival $clock_pin $corner]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Drive each macro's clock pins by a buffer of its own, fed from the tree net that clocks the
+# macro a little ahead of the registers that feed it
+# The macros ask 50 ps of hold, so an early clock there saves many hold buffers.
+proc attach_macro_clocks {detached corner} {
+  set block [ord::get_db_block]
+  set offset $::flow::cts(macro_stage_delay)
+  set index 0
+  set drivers {}
+  dict for {name pins} $detached {
+    set inst [$block findInst $name]
+    set root [$block findNet [lindex $pins 0 1]]
+    if {![info exists candidates($root)]} {
+      set candidates($root) [tree_nets $root $corner]
+    }
+    set targets($inst) [expr {[feeding_latency $inst $corner] - $::flow::cts(macro_clock_lead)}]
+    set box [[$inst findITerm [lindex $pins 0 0]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::flow::cts(macro_buffer)] "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    lassign [pick_tree_net $candidates($root) $x $y $targets($inst) $offset] source guess
+    [$driver findITerm A] connect $source
+    [$driver findITerm Y] connect $net
+    foreach pin $pins {
+      [$inst findITerm [lindex $pin 0]] connect $net
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    lappend drivers [list $driver $inst [lindex $pins 0 0] $root $x $y $guess]
+    incr index
+  }
+  detailed_placement
+  route_estimate
+
+  # Correct each macro's stage offset by what the timer reads, then pick again
+  foreach item $drivers {
+    lassign $item driver inst pin root x y guess
+    set error [expr {[rise_arrival [get_pins [$inst getName]/$pin] $corner] - $guess}]
+    lassign [pick_tree_net $candidates($root) $x $y $targets($inst) [expr {$offset + $error}]] source guess
+    set input [$driver findITerm A]
+    if {[$input getNet] ne $source} {
+      $input disconnect
+      $input connect $source
+    }
+  }
+  route_estimate
+  foreach item $drivers {
+    lassign $item driver inst pin root
+    set_dont_touch [get_cells [$driver getName]]
+    puts [format "clock: %s at %.1f ps, the registers that feed it at %.1f ps" [$inst getName] \
+      [rise_arrival [get_pins [$inst getName]/$pin] $corner] [expr {$targets($inst) + $::flow::cts(macro_clock_lead)}]]
+  }
+}
+
+# Repair slew, load and fanout, the scan enable included
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Build the trees without the macros, then hang the macros on them
+set detached [detach_macro_clocks]
+clock_tree_synthesis -root_buf $::flow::cts(root_buffer) -buf_list $::flow::cts(buffers) \
+  -max_skew $::flow::cts(max_skew) -max_slew $::flow::cts(max_slew) -no_gate_clones
+set ::clock_tree_built 1
+route_estimate
+balance_trees slow
+attach_macro_clocks $detached slow
+set offsets {}
+foreach clock [all_clocks] {
+  set arrivals [register_arrivals [get_name $clock] slow]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  dict for {pin arrival} $arrivals {
+    dict set offsets [[sta::sta_to_db_inst [$pin instance]] getName] [expr {$arrival - $mean}]
+  }
+}
+reorder_scan_chains $offsets
+detailed_placement
+global_connect
+
+# Count port delays from the tree's mean arrival
+# The functional constraints hold scan_en again on reading, so it is freed again.
+tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
+fail_on_unmatched_constraints $sdc_log
+unset_case_analysis [get_ports $::flow::scan(enable)]
+
+route_estimate
+
+# Time the tree before repair
+set report [open $results/cts.rpt w]
+close $report
+report_corner_slacks $results/cts.rpt tree_
+report_clock_arrivals $results/cts.rpt
+report_clock_skew
+
+# Repair setup, then hold with a margin, at both corners
+# Hold repair may use the hold buffers, which the platform bars with its other weak cells, because
+# their longer delay takes fewer cells.
+repair_timing -setup -setup_margin $::flow::cts(setup_margin)
+unset_dont_use $::flow::setup(hold_cells)
+repair_timing -hold -hold_margin $::flow::cts(hold_margin)
+set_dont_use $::flow::setup(hold_cells)
+detailed_placement
+global_connect
+
+# Time on fresh global routes, then check and save the stage
+route_estimate
+report_corner_slacks $results/cts.rpt
+report_clock_arrivals $results/cts.rpt
+report_clock_skew
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 2
+report_utilization $results/cts.rpt
+check_macros
+check_legal
+check_supplies
+check_constraints
+write_stage $results cts

@@ -1,0 +1,82 @@
+# Routing stage
+
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set results $::env(RESULTS_DIR)
+file delete -force $results/congestion.rpt $results/congestion_repair.rpt
+set_routing_layers -signal $::flow::setup(signal_layers) -clock $::flow::setup(clock_layers)
+foreach {layer adjustment} $::flow::route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set report [open $results/route.rpt w]
+close $report
+
+# Route globally
+source $flow_dir/guides.tcl
+set held [hold_bank_tracks]
+global_route -congestion_iterations $::flow::route(congestion_iterations) \
+  -congestion_report_file $results/congestion.rpt -allow_congestion -verbose
+report_overflow $results/congestion.rpt $results/route.rpt global_
+
+# Repair setup, then hold, on the global routes
+estimate_parasitics -global_routing
+report_corner_slacks $results/route.rpt global_
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::flow::route(setup_margin)
+unset_dont_use $::flow::setup(hold_cells)
+repair_timing -hold -hold_margin $::flow::route(hold_margin)
+set_dont_use $::flow::setup(hold_cells)
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
+report_overflow $results/congestion_repair.rpt $results/route.rpt repaired_
+estimate_parasitics -global_routing
+report_corner_slacks $results/route.rpt repaired_
+report_clock_arrivals $results/route.rpt
+
+# Give back the tracks held over the banks, then pull the notch's obstructions on the pin layers
+# back from the notch edge
+# The notch edge pins end on the edge itself, so an obstruction that starts there touches every
+# one of them. The gap is narrower than any wire with its spacing, so the notch stays empty.
+release_bank_tracks $held
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set notch_x [expr {round($::flow::floorplan(notch_x) * [[$block getDieArea] xMax])}]
+set gap [expr {round($::flow::route(notch_pin_gap) * $dbu)}]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {[$layer getName] in $::flow::pins(side_layers) && [$box xMin] == $notch_x} {
+    set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer [expr {[lindex $region 0] + $gap}] [lindex $region 1] \
+      [lindex $region 2] [lindex $region 3]
+  }
+}
+
+# Route in detail
+detailed_route -bottom_routing_layer $::flow::route(bottom_layer) -top_routing_layer $::flow::route(top_layer) \
+  -output_drc $results/route_drc.rpt -verbose 1
+
+# Fill every gap in the rows, taps kept
+filler_placement $::flow::route(fillers)
+global_connect
+check_legal
+check_supplies
+check_notch_empty
+
+# Count what the router left
+report_violations $results/route_drc.rpt $results/route.rpt
+report_utilization $results/route.rpt
+
+# Save the stage before extraction, which drops the router's patches
+write_stage $results route
+
+# Time the routed design on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_corner_slacks $results/route.rpt
+report_clock_arrivals $results/route.rpt
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 2
