@@ -1,4 +1,4 @@
-# Layout rules: floorplan and global placement with laypnr
+# Layout rules: floorplan to final layout with laypnr
 
 DESIGN ?= meshlet_decoder
 BUILD_DIR ?= build/$(DESIGN)
@@ -7,6 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 LAYOUT_THREADS ?= 8
 LAYPNR_FLAGS := -threads $(LAYOUT_THREADS) -no_splash -exit
 
@@ -14,48 +15,128 @@ LAYPNR_FLAGS := -threads $(LAYOUT_THREADS) -no_splash -exit
 LAYOUT_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
 LAYOUT_SDC ?= $(SDC_FUNC)
 LAYOUT_WIDTH ?=
-LAYOUT_SCRIPTS := $(wildcard flow/*.tcl)
 
 FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 PLACE_DIR := $(BUILD_DIR)/place
+CTS_DIR := $(BUILD_DIR)/cts
+ROUTE_DIR := $(BUILD_DIR)/route
+FINAL_DIR := $(BUILD_DIR)/final
 ECO_DIR := $(BUILD_DIR)/eco
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(LAYOUT_SDC)
+LAYOUT_OPTIONS := $(LAYPNR) $(LAYPNR_FLAGS) platform=$(PLATFORM_DIR)
 
-.PHONY: floorplan place eco layout-images check-floorplan check-floorplan-cases FORCE
+# Scripts that each stage runs
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl $(FLOW_COMMON)
+PLACE_SCRIPTS := flow/place.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
+CTS_SCRIPTS := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/guides.tcl $(FLOW_COMMON)
+ROUTE_SCRIPTS := flow/route.tcl flow/guides.tcl $(FLOW_COMMON)
+FINAL_SCRIPTS := flow/final.tcl $(FLOW_COMMON)
 
-# Rebuild when the inputs or the width change
-LAYOUT_OPTIONS := netlist=$(LAYOUT_NETLIST) sdc=$(LAYOUT_SDC) width=$(LAYOUT_WIDTH)
+# Platform views for the stream
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeram_* fakeregfile_*
 
-$(FLOORPLAN_DIR)/options.txt: FORCE
-	@mkdir -p $(@D)
-	@echo '$(LAYOUT_OPTIONS)' | cmp -s - $@ || echo '$(LAYOUT_OPTIONS)' > $@
+.PHONY: floorplan place cts route final eco layout-images check-floorplan check-floorplan-cases FORCE
 
 FORCE:
+
+# Content stamps
+# A stage's stamp holds a hash of its inputs' content and options, and is written only when that
+# hash changes, so that a stage is redone for changed content and never for a newer date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS)
+PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(LAYOUT_SDC) $(PLACE_SCRIPTS)
+CTS_INPUTS := $(PLACE_DIR)/place.odb $(LAYOUT_SDC) $(CTS_SCRIPTS)
+ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(LAYOUT_SDC) $(ROUTE_SCRIPTS)
+FINAL_INPUTS := $(ROUTE_DIR)/route.odb $(LAYOUT_SDC) $(FINAL_SCRIPTS)
+GDS_INPUTS := $(FINAL_DIR)/$(DESIGN).def flow/stream.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
+SOURCES_INPUTS := $(FINAL_DIR)/$(DESIGN).odb flow/power_sources.tcl flow/settings.tcl
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_OPTIONS) width=$(LAYOUT_WIDTH))
+
+$(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(LAYOUT_OPTIONS))
+
+$(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(LAYOUT_OPTIONS))
+
+$(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(LAYOUT_OPTIONS))
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(LAYOUT_OPTIONS))
+
+$(FINAL_DIR)/gds.sha256: $(GDS_INPUTS) FORCE
+	$(call content_stamp,$(GDS_INPUTS),$(KLAYOUT) empty=$(GDS_EMPTY))
+
+$(FINAL_DIR)/sources.sha256: $(SOURCES_INPUTS) FORCE
+	$(call content_stamp,$(SOURCES_INPUTS),$(LAYOUT_OPTIONS))
+
+# Run one stage script: $(call run_stage,name,script,variables)
+define run_stage
+	@rm -f $(@D)/$(1).odb $(@D)/$(1).def $(@D)/$(1).v $(@D)/$(1).rpt
+	@echo "$(1): laypnr, log in $(@D)/$(1).log"
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) RESULTS_DIR=$(@D) $(3) $(LAYPNR) $(LAYPNR_FLAGS) -log $(@D)/$(1).log $(2) > /dev/null \
+	  || { tail -n 20 $(@D)/$(1).log; exit 1; }; \
+	echo "runtime_s $$(( $$(date +%s) - start ))" >> $(@D)/$(1).rpt
+	@cat $(@D)/$(1).rpt
+endef
 
 # Floorplan: outline, notch, macros, taps, pins, grid and scan flops
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
-$(FLOORPLAN_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) tools/layout.mk \
-  $(FLOORPLAN_DIR)/options.txt
-	@mkdir -p $(@D)
-	@rm -f $(@D)/floorplan.*
-	@echo "floorplan: laypnr on $(LAYOUT_NETLIST), log in $(@D)/floorplan.log"
-	$(LAYOUT_ENV) NETLIST=$(LAYOUT_NETLIST) RESULTS_DIR=$(@D) LAYOUT_WIDTH=$(LAYOUT_WIDTH) \
-	  $(LAYPNR) $(LAYPNR_FLAGS) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null \
-	  || { tail -n 20 $(@D)/floorplan.log; exit 1; }
-	@cat $(@D)/floorplan.rpt
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
+	$(call run_stage,floorplan,flow/floorplan.tcl,NETLIST=$(LAYOUT_NETLIST) LAYOUT_WIDTH=$(LAYOUT_WIDTH))
 
 # Global placement, scan stitching and timing at the slow corner
 place: $(PLACE_DIR)/place.odb
 
-$(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) tools/layout.mk
-	@mkdir -p $(@D)
-	@rm -f $(@D)/place.*
-	@echo "place: laypnr on $<, log in $(@D)/place.log"
-	$(LAYOUT_ENV) INPUT_DB=$< RESULTS_DIR=$(@D) \
-	  $(LAYPNR) $(LAYPNR_FLAGS) -log $(@D)/place.log flow/place.tcl > /dev/null \
-	  || { tail -n 20 $(@D)/place.log; exit 1; }
-	@cat $(@D)/place.rpt
+$(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
+	$(call run_stage,place,flow/place.tcl,INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb)
+
+# Clock trees and timing repair at the slow and fast corners
+cts: $(CTS_DIR)/cts.odb
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
+	$(call run_stage,cts,flow/cts.tcl,INPUT_DB=$(PLACE_DIR)/place.odb)
+
+# Global route, repair, detailed route and fill
+route: $(ROUTE_DIR)/route.odb
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
+	$(call run_stage,route,flow/route.tcl,INPUT_DB=$(CTS_DIR)/cts.odb)
+
+# Final database, DEF, stream, picture and power feed points
+final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png \
+  $(FINAL_DIR)/power_sources.toml
+
+$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,$(DESIGN),flow/final.tcl,INPUT_DB=$(ROUTE_DIR)/route.odb)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/gds.sha256
+	@echo "stream: KLayout, log in $(@D)/stream.log"
+	$(KLAYOUT) -zz -rd layout_def=$(FINAL_DIR)/$(DESIGN).def -rd tech=$(GDS_TECH) -rd lefs="$(GDS_LEFS)" \
+	  -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd out=$@ -r flow/stream.py > $(@D)/stream.log 2>&1 \
+	  || { tail -n 20 $(@D)/stream.log; exit 1; }
+	@tail -n 1 $(@D)/stream.log
+
+$(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/sources.sha256
+	$(LAYOUT_ENV) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb POWER_SOURCES=$@ \
+	  $(LAYPNR) $(LAYPNR_FLAGS) -log $(@D)/power_sources.log flow/power_sources.tcl > /dev/null \
+	  || { tail -n 20 $(@D)/power_sources.log; exit 1; }
+	@grep "^power:" $(@D)/power_sources.log
 
 # ECO on the placed design: make eco ECO_EDITS=file.tcl
 ECO_EDITS ?=
@@ -68,7 +149,8 @@ eco: $(PLACE_DIR)/place.odb
 	@cat $(ECO_DIR)/eco.rpt
 
 # Pictures of each stage
-layout-images: $(FLOORPLAN_DIR)/floorplan.png $(PLACE_DIR)/place.png
+layout-images: $(FLOORPLAN_DIR)/floorplan.png $(PLACE_DIR)/place.png $(CTS_DIR)/cts.png $(ROUTE_DIR)/route.png \
+  $(FINAL_DIR)/$(DESIGN).png
 
 %.png: %.def flow/image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -76,6 +158,9 @@ layout-images: $(FLOORPLAN_DIR)/floorplan.png $(PLACE_DIR)/place.png
 
 $(FLOORPLAN_DIR)/floorplan.def: $(FLOORPLAN_DIR)/floorplan.odb
 $(PLACE_DIR)/place.def: $(PLACE_DIR)/place.odb
+$(CTS_DIR)/cts.def: $(CTS_DIR)/cts.odb
+$(ROUTE_DIR)/route.def: $(ROUTE_DIR)/route.odb
+$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/$(DESIGN).odb
 
 # Floorplan and scan targets on the placed design
 CHECK_DEF ?= $(PLACE_DIR)/place.def

@@ -7,12 +7,12 @@ SIM_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/model
 # Netlist to check, empty for the RTL
 RESET_X_NETLIST ?=
 RESET_X_SOURCES = $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST) $(SIM_CELL_MODELS),$(RTL_FILES)) $(SIM_MODELS)
-SIM_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
+SIM_CELL_MODELS = $(SIM_DIR)/scan_shift/cells.v
 
 .PHONY: reset-x
 
 # No control output may be unknown after reset, in four states
-reset-x:
+reset-x: $(if $(RESET_X_NETLIST),$(SIM_CELL_MODELS))
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(RESET_X_SOURCES) tests/reset_x/reset_x_tb.sv > $(SIM_DIR)/reset_x.f
 	@echo "reset-x: four-state reset check on $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST),the RTL)"

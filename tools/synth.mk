@@ -41,7 +41,15 @@ FORCE:
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth.mk $(SYNTH_DIR)/options.txt
+# Rebuild when the content of the sources, script or options changes, not for dates alone
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_OPTIONS) $(SYNTH_VTS) $(SYNTH_DONT_USE)'; } | sha256sum | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "synth: inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: gatesyn on $(words $(RTL_FILES)) files, log in $(SYNTH_DIR)/synth.log"
 	SYNTH_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_LANES=$(LANES) \
 	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
