@@ -78,7 +78,7 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - The SRAM clock pins hang on the register tree, the write masks are
        tied, and the pin channels leave room for about three buffers per
        input.
-     - hold at FF after the clock tree (not yet run)
+     - sign-off hold at SS and FF, run 3: every SRAM input meets hold
    * - *Second review.* A slot was freed while its last reads still waited
        in the issue queue with credits withheld for 300 clocks.
      - high
@@ -97,4 +97,5 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - medium
      - The integration notes limit the skew to 30 ps, and the constraints
        add it to the uncertainty of every path between the two clocks.
-     - sign-off timing of the crossing paths in both modes
+     - sign-off timing, run 3: with the skew in, three crossing paths miss
+       hold by up to 5.4 ps at FF, listed in ``signoff/pending``

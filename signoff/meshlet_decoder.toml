@@ -48,3 +48,10 @@ reason = "each reset pin is sampled only by its own reset synchronizer"
 [power]
 sources.VDD = [["M9", 33.200, 17.000], ["M9", 33.200, 21.000], ["M9", 33.200, 25.000], ["M9", 33.200, 29.000], ["M9", 33.200, 33.000], ["M9", 83.200, 17.000], ["M9", 83.200, 21.000], ["M9", 83.200, 25.000], ["M9", 83.200, 29.000], ["M9", 83.200, 33.000], ["M9", 133.200, 17.000], ["M9", 133.200, 21.000], ["M9", 133.200, 25.000], ["M9", 133.200, 29.000], ["M9", 133.200, 33.000], ["M9", 183.200, 17.000], ["M9", 183.200, 21.000], ["M9", 183.200, 25.000], ["M9", 183.200, 29.000], ["M9", 183.200, 33.000], ["M9", 233.200, 17.000], ["M9", 233.200, 21.000], ["M9", 233.200, 25.000], ["M9", 233.200, 29.000], ["M9", 233.200, 33.000], ["M9", 33.200, 67.000], ["M9", 33.200, 71.000], ["M9", 33.200, 75.000], ["M9", 33.200, 79.000], ["M9", 33.200, 83.000], ["M9", 83.200, 67.000], ["M9", 83.200, 71.000], ["M9", 83.200, 75.000], ["M9", 83.200, 79.000], ["M9", 83.200, 83.000], ["M9", 133.200, 67.000], ["M9", 133.200, 71.000], ["M9", 133.200, 75.000], ["M9", 133.200, 79.000], ["M9", 133.200, 83.000], ["M9", 183.200, 67.000], ["M9", 183.200, 71.000], ["M9", 183.200, 75.000], ["M9", 183.200, 79.000], ["M9", 183.200, 83.000], ["M9", 233.200, 67.000], ["M9", 233.200, 71.000], ["M9", 233.200, 75.000], ["M9", 233.200, 79.000], ["M9", 233.200, 83.000], ["M9", 33.200, 117.000], ["M9", 33.200, 121.000], ["M9", 33.200, 125.000], ["M9", 33.200, 129.000], ["M9", 33.200, 133.000], ["M9", 83.200, 117.000], ["M9", 83.200, 121.000], ["M9", 83.200, 125.000], ["M9", 83.200, 129.000], ["M9", 83.200, 133.000], ["M9", 133.200, 117.000], ["M9", 133.200, 121.000], ["M9", 133.200, 125.000], ["M9", 133.200, 129.000], ["M9", 133.200, 133.000]]
 sources.VSS = [["M9", 55.000, 42.000], ["M9", 55.000, 46.000], ["M9", 55.000, 50.000], ["M9", 55.000, 54.000], ["M9", 55.000, 58.000], ["M9", 105.000, 42.000], ["M9", 105.000, 46.000], ["M9", 105.000, 50.000], ["M9", 105.000, 54.000], ["M9", 105.000, 58.000], ["M9", 155.000, 42.000], ["M9", 155.000, 46.000], ["M9", 155.000, 50.000], ["M9", 155.000, 54.000], ["M9", 155.000, 58.000], ["M9", 205.000, 42.000], ["M9", 205.000, 46.000], ["M9", 205.000, 50.000], ["M9", 205.000, 54.000], ["M9", 205.000, 58.000], ["M9", 255.000, 42.000], ["M9", 255.000, 46.000], ["M9", 255.000, 50.000], ["M9", 255.000, 54.000], ["M9", 255.000, 58.000], ["M9", 55.000, 92.000], ["M9", 55.000, 96.000], ["M9", 55.000, 100.000], ["M9", 55.000, 104.000], ["M9", 55.000, 108.000], ["M9", 105.000, 92.000], ["M9", 105.000, 96.000], ["M9", 105.000, 100.000], ["M9", 105.000, 104.000], ["M9", 105.000, 108.000], ["M9", 155.000, 92.000], ["M9", 155.000, 96.000], ["M9", 155.000, 100.000], ["M9", 155.000, 104.000], ["M9", 155.000, 108.000], ["M9", 55.000, 142.000], ["M9", 55.000, 146.000], ["M9", 55.000, 150.000], ["M9", 55.000, 154.000], ["M9", 55.000, 158.000], ["M9", 105.000, 142.000], ["M9", 105.000, 146.000], ["M9", 105.000, 150.000], ["M9", 105.000, 154.000], ["M9", 105.000, 158.000], ["M9", 155.000, 142.000], ["M9", 155.000, 146.000], ["M9", 155.000, 150.000], ["M9", 155.000, 154.000], ["M9", 155.000, 158.000]]
+
+# the four-state reset check must catch a control register without reset
+[[fault]]
+name = "bvalid_reset_lost"
+patch = "tests/faults/bvalid_reset_lost.patch"
+command = "make reset-x"
+says = "unknown control output"

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with 5% derates and
+the specification's uncertainty; before the clock tree, clocks are ideal.
+Overflow at placement is the placer's density overflow; at global route it
+is the router's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk (ps)
+     - TNS clk (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - 9ac4b91
+     - synthesis, 6 to 8 lanes
+     - +73 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 8,258 at 7 lanes
+     - :doc:`001_trial_synthesis`
+   * - 2
+     - 586872e
+     - global placement, legalized
+     - +49.3
+     - 0
+     - not repaired
+     - 0.098
+     - not run
+     - 9,831
+     - :doc:`002_trial_placement`
+   * - 3
+     - 9ac4b91 (RTL)
+     - routed, GDS, whole sign-off
+     - -20.1 (sign-off)
+     - -20.1
+     - -5.4 at FF
+     - 0
+     - 4,097 router markers
+     - 10,591
+     - :doc:`003_first_full_pass`
