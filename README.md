@@ -100,5 +100,7 @@ Results go to `build/`, which you may link to a cache folder.
 | [doc/interface.rst](doc/interface.rst) | ports, registers, cycle counts and integration rules |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
 | [doc/floorplan.rst](doc/floorplan.rst) | bank placement and the gather latency of each bank |
+| [doc/integration.rst](doc/integration.rst) | outline, pins, clocks, resets and rules for the neighbours |
+| [doc/verification.rst](doc/verification.rst) | bench runs, figures, coverage, mutants and own checks |
 | [runs/runs.rst](runs/runs.rst) | the table of runs and a record of each |
 | [signoff/pending](signoff/pending) | every open sign-off item with its figure |
