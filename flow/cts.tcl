@@ -4,7 +4,6 @@ set corners {slow fast}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/clock.tcl
 source $flow_dir/scan.tcl
-source $flow_dir/guides.tcl
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
 set_routing_layers -signal $::flow::setup(signal_layers) -clock $::flow::setup(clock_layers)
@@ -51,9 +50,7 @@ proc register_latency {clock corner} {
 # Clock wires routed round the banks come out far slower than their estimate from placement, so
 # the trees are judged and repaired on global routes.
 proc route_estimate {} {
-  set held [hold_bank_tracks]
   global_route -congestion_iterations $::flow::route(congestion_iterations) -allow_congestion
-  release_bank_tracks $held
   estimate_parasitics -global_routing
 }
 

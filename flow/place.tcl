@@ -20,11 +20,13 @@ set notch_x [expr {round($::flow::floorplan(notch_x) * [$die xMax])}]
 set notch_y [expr {round($::flow::floorplan(notch_y) * [$die yMax])}]
 set banks_bottom $notch_y
 set banks_top 0
+set banks_left [$die xMax]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock] && [$box xMin] >= $notch_x - [$box getDX]} {
     set banks_bottom [expr {min($banks_bottom, [$box yMin])}]
     set banks_top [expr {max($banks_top, [$box yMax])}]
+    set banks_left [expr {min($banks_left, [$box xMin])}]
   }
 }
 set regions [list [list $notch_x 0 [$die xMax] $banks_bottom] [list $notch_x $banks_top [$die xMax] $notch_y]]
@@ -33,6 +35,46 @@ foreach region $regions {
   lappend strips [create_blockage -region [lmap value $region {expr {double($value) / $dbu}}] \
     -max_density $::flow::place(strip_density)]
 }
+
+# Keep the lower banks' read registers and their crossbar stage beside the banks, among their channels
+# Placed freely, that logic splits across the banks, and the wires between its halves fill the
+# tracks over them.
+set arm [odb::dbRegion_create $block lower_arm]
+$arm setRegionType INCLUSIVE
+odb::dbBox_create $arm $banks_left 0 [$die xMax] $notch_y
+set kept {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pattern $::flow::place(lower_arm_cells) {
+    if {[regexp $pattern $name]} {
+      dict set kept [$inst getName] $inst
+      break
+    }
+  }
+}
+
+# Take the logic between those registers too, the fan-in of each register that it feeds
+set ends {}
+dict for {name inst} $kept {
+  set data [$inst findITerm D]
+  if {$data ne "NULL"} {
+    lappend ends [get_pins [$inst getName]/D]
+  }
+}
+foreach cell [expr {[llength $ends] ? [get_fanin -to $ends -flat -only_cells] : {}}] {
+  set inst [sta::sta_to_db_inst $cell]
+  set starts [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
+  if {!$starts && ![[$inst getMaster] isBlock]} {
+    dict set kept [$inst getName] $inst
+  }
+}
+dict for {name inst} $kept {
+  $arm addInst $inst
+}
+puts "place: [dict size $kept] cells kept in the lower arm"
 
 # Place once to find where the flops go
 tee -variable placement_log [list global_placement {*}$placement_options]

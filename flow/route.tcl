@@ -13,8 +13,6 @@ set report [open $results/route.rpt w]
 close $report
 
 # Route globally
-source $flow_dir/guides.tcl
-set held [hold_bank_tracks]
 global_route -congestion_iterations $::flow::route(congestion_iterations) \
   -congestion_report_file $results/congestion.rpt -allow_congestion -verbose
 report_overflow $results/congestion.rpt $results/route.rpt global_
@@ -36,11 +34,9 @@ estimate_parasitics -global_routing
 report_corner_slacks $results/route.rpt repaired_
 report_clock_arrivals $results/route.rpt
 
-# Give back the tracks held over the banks, then pull the notch's obstructions on the pin layers
-# back from the notch edge
+# Pull the notch's obstructions on the pin layers back from the notch edge
 # The notch edge pins end on the edge itself, so an obstruction that starts there touches every
 # one of them. The gap is narrower than any wire with its spacing, so the notch stays empty.
-release_bank_tracks $held
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set notch_x [expr {round($::flow::floorplan(notch_x) * [[$block getDieArea] xMax])}]
