@@ -29,8 +29,8 @@ LAYOUT_OPTIONS := $(LAYPNR) $(LAYPNR_FLAGS) platform=$(PLATFORM_DIR)
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl $(FLOW_COMMON)
 PLACE_SCRIPTS := flow/place.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
-CTS_SCRIPTS := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/guides.tcl $(FLOW_COMMON)
-ROUTE_SCRIPTS := flow/route.tcl flow/guides.tcl $(FLOW_COMMON)
+CTS_SCRIPTS := flow/cts.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
+ROUTE_SCRIPTS := flow/route.tcl $(FLOW_COMMON)
 FINAL_SCRIPTS := flow/final.tcl $(FLOW_COMMON)
 
 # Platform views for the stream
