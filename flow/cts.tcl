@@ -210,8 +210,10 @@ proc attach_macro_clocks {detached corner} {
   }
 }
 
-# Repair slew, load and fanout, the scan enable included
+# Put a buffer on each port, then repair slew, load and fanout, the scan enable included
+# Sign-off asks for a buffer at every port that switches.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 
@@ -250,18 +252,20 @@ report_corner_slacks $results/cts.rpt tree_
 report_clock_arrivals $results/cts.rpt
 report_clock_skew
 
-# Repair setup, then hold with a margin, at both corners
+# Repair setup, then hold with a margin, at both corners, and route the changed nets again
 # Hold repair may use the hold buffers, which the platform bars with its other weak cells, because
 # their longer delay takes fewer cells.
+global_route -start_incremental
 repair_timing -setup -setup_margin $::flow::cts(setup_margin)
 unset_dont_use $::flow::setup(hold_cells)
 repair_timing -hold -hold_margin $::flow::cts(hold_margin)
 set_dont_use $::flow::setup(hold_cells)
 detailed_placement
 global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
 
-# Time on fresh global routes, then check and save the stage
-route_estimate
+# Time, check and save the stage
 report_corner_slacks $results/cts.rpt
 report_clock_arrivals $results/cts.rpt
 report_clock_skew

@@ -43,11 +43,13 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $::flow::setup(signal_layers) -clock $::flow::setup(clock_layers)
 
-# Shorten the rows whose top lies at or above a height, to end at an x, all in database units
-proc cut_rows {top right} {
+# Shorten the rows that reach above a height and start below another, to end at an x, all in
+# database units
+proc cut_rows {bottom top right} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] < $top} {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $right} {
       continue
     }
     set site [$row getSite]
@@ -64,7 +66,7 @@ proc cut_rows {top right} {
 # The row just below the notch goes too: its upper rail would lie on the notch's edge.
 set notch_x_dbu [expr {round($notch_x * $dbu)}]
 set notch_y_dbu [expr {round($notch_y * $dbu)}]
-cut_rows $notch_y_dbu $notch_x_dbu
+cut_rows [expr {$notch_y_dbu - 1}] [[$block getDieArea] yMax] $notch_x_dbu
 
 # Block the notch for cells and for wires on every layer
 set notch_region [list $notch_x $notch_y $width $height]

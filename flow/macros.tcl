@@ -101,7 +101,7 @@ set lower_x [snap_up [expr {$notch_x + $::flow::macros(corner_gap)}] $site_width
 set shift [snap_up [expr {$bank_width + $channel}] $site_width]
 set row_x $lower_x
 set right_end 0.0
-set y $notch_y
+set y [expr {$notch_y - $::flow::macros(notch_gap)}]
 foreach {first second third fourth} $::flow::macros(lower_banks) {
   set y [snap_down [expr {$y - $bank_height}] $y_step]
   set x $row_x
@@ -127,7 +127,22 @@ set banks_top 0
 foreach bank $::flow::macros(lower_banks) {
   set banks_top [expr {max($banks_top, [[[lindex $bank_macros $bank] getBBox] yMax])}]
 }
-cut_rows [expr {$banks_top + $row_dbu}] $notch_x_dbu
+set gap_top $banks_top
+set gap_bottom 0
+foreach bank $::flow::macros(lower_banks) {
+  set box [[lindex $bank_macros $bank] getBBox]
+  if {[$box yMax] == $banks_top} {
+    set gap_top [expr {min($gap_top, [$box yMin])}]
+  } else {
+    set gap_bottom [expr {max($gap_bottom, [$box yMax])}]
+  }
+}
+cut_rows [expr {$banks_top + $row_dbu - 1}] [[$block getDieArea] yMax] $notch_x_dbu
+
+# Cut the rows in the narrow gap between the two rows of banks too
+# Where the rows of banks are offset, the keep-outs of both leave bits of rows too short for taps.
+set halo_dbu [expr {round($::flow::macros(halo) * $dbu)}]
+cut_rows [expr {$gap_bottom - $halo_dbu}] [expr {$gap_top + $halo_dbu}] $notch_x_dbu
 
 # Check that every bank is near the inner corner
 foreach inst $bank_macros {

@@ -21,7 +21,7 @@ report_overflow $results/congestion.rpt $results/route.rpt global_
 estimate_parasitics -global_routing
 report_corner_slacks $results/route.rpt global_
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::flow::route(slew_margin)
 repair_timing -setup -setup_margin $::flow::route(setup_margin)
 unset_dont_use $::flow::setup(hold_cells)
 repair_timing -hold -hold_margin $::flow::route(hold_margin)
@@ -54,7 +54,7 @@ foreach obstruction [$block getObstructions] {
 
 # Route in detail
 detailed_route -bottom_routing_layer $::flow::route(bottom_layer) -top_routing_layer $::flow::route(top_layer) \
-  -output_drc $results/route_drc.rpt -verbose 1
+  -droute_time_limit $::flow::route(time_limit) -output_drc $results/route_drc.rpt -verbose 1
 
 # Fill every gap in the rows, taps kept
 filler_placement $::flow::route(fillers)

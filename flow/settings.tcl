@@ -51,6 +51,7 @@ namespace eval flow {
   set macros(min_row) 14.0
   set macros(channel) 16.2
   set macros(corner_gap) 0.0
+  set macros(notch_gap) 0.0
   set macros(back_gap) 0.54
   set macros(bank_reach) 140.0
   set macros(lower_banks) {0 1 2 3 4 5 6 7}
@@ -125,6 +126,8 @@ namespace eval flow {
   set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   set route(notch_pin_gap) 0.1
+  set route(slew_margin) 10
+  set route(time_limit) 1200
 
   # Power feed points
   # One VDD and one VSS bump every 50 um each way, the VSS bumps half a pitch off the VDD bumps.
