@@ -78,7 +78,8 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - The SRAM clock pins hang on the register tree, the write masks are
        tied, and the pin channels leave room for about three buffers per
        input.
-     - sign-off hold at SS and FF, run 3: every SRAM input meets hold
+     - sign-off hold at SS and FF, runs 3 and 4: every SRAM input meets
+       hold
    * - *Second review.* A slot was freed while its last reads still waited
        in the issue queue with credits withheld for 300 clocks.
      - high
@@ -97,5 +98,6 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - medium
      - The integration notes limit the skew to 30 ps, and the constraints
        add it to the uncertainty of every path between the two clocks.
-     - sign-off timing, run 3: with the skew in, three crossing paths miss
-       hold by up to 5.4 ps at FF, listed in ``signoff/pending``
+     - sign-off timing, runs 3 and 4: with the skew in, three crossing
+       paths miss hold by up to 2.2 ps at FF in run 4, listed in
+       ``signoff/pending``

@@ -56,9 +56,9 @@ Figures
 Figure                          Value        Run
 =============================== ============ ==============================
 triangles per lane per clock    0.968        ``workload``, RTL and routed
-                                             netlist of run 3
+                                             netlists of runs 3 and 4
 gather latency, worst bank      6 clocks     ``gather_latency``, RTL and
-                                             routed netlist of run 3
+                                             routed netlists of runs 3 and 4
 gather latency spread           0 clocks     same
 =============================== ============ ==============================
 
@@ -105,13 +105,15 @@ Own checks
 Check               Result
 =================== ===========================================================
 ``reset-x``         no control output unknown after reset, RTL, four states
-``scan-shift``      all 32 chains shift intact on the placed netlist
-                    (14,092 flops: 31 chains of 450 or 451 on ``clk``, one of
-                    118 on ``axi_clk``); a broken chain fails it
+``scan-shift``      all 32 chains shift intact on the placed and routed
+                    netlists (14,093 flops in run 4: 31 chains on ``clk``,
+                    one on ``axi_clk``); a broken chain fails it
 ``check-floorplan`` utilization over the L, empty notch, pin sides, macro
                     orientation, routing layers and chains; six bad layouts
                     each fail it
-``bench-netlist``   ``gather_latency`` and ``workload`` on the routed netlist
+``bench-netlist``   ``gather_latency`` and ``workload`` on the routed netlists
+                    of runs 3 and 4
+``reset-x`` netlist the same reset check on the routed netlist of run 4
 =================== ===========================================================
 
 The clock gates' test enable is ``scan_en``, which every bench run holds at

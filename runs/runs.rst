@@ -49,3 +49,13 @@ is the router's.
      - 4,097 router markers
      - 10,591
      - :doc:`003_first_full_pass`
+   * - 4
+     - fa0d819 (RTL), 40e478f (flow)
+     - routed, GDS, whole sign-off
+     - -17.0 (sign-off)
+     - -17.0
+     - -2.2 at FF
+     - 0
+     - 2,718 router markers
+     - see record
+     - :doc:`004_frozen_rtl_layout`

@@ -9,18 +9,20 @@ over a credit-based link. It is built in ASAP7 at 1.125 GHz as one flat
 block of about 51,000 cells and 20 SRAM macros in an L-shaped outline whose
 notch belongs to primitive setup.
 
-![Routed layout of run 3](doc/images/layout.png)
+![Routed layout of run 4](doc/images/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit fa0d819 and the outline with it (see below).
-The first full pass (run 3) reached a routed GDS, and the whole sign-off ran
-on it: the bench, coverage, mutants, gate-level runs, equivalence, the RTL
-check, placement, grid, macros, corners and power pass; routing, DRC and
-LVS, the static drop, slew and port buffers, and a few picoseconds of setup
-and hold are open, as `signoff/pending` lists with each figure. The layout
-of run 3 predates the RTL freeze by one change to the reset synchronizers,
-and the next layout is the first on the frozen RTL. The figures below come
-from commit fa0d819's RTL for the bench and from run 3 (layout of the RTL of
-commit 9ac4b91) for the layout, as [runs/runs.rst](runs/runs.rst) records.
+**Status: not signed off.** The RTL is frozen at commit fa0d819 and the
+outline with it (see below). Two full passes reached a routed GDS, and the
+whole sign-off ran on each. On run 4, the frozen RTL's layout, the bench,
+coverage, mutants, gate-level runs, equivalence, the RTL check, crossings,
+structure, placement, grid, macros, corners and power pass; routing, DRC
+and LVS, the static drop, slew and port buffers, 17 ps of setup on one
+endpoint and 2 ps of hold are open, as `signoff/pending` lists with each
+figure. The bench figures come from the RTL of commit fa0d819 and from the
+routed netlist of run 4; the layout figures from runs 3 and 4, as
+[runs/runs.rst](runs/runs.rst) records. The flow's latest changes (port
+buffers, slew margin, rows between the lower banks) are committed but not
+yet run past placement.
 
 ### RTL freeze and outline
 
@@ -38,19 +40,19 @@ on power figures that the specification gives as estimates.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Cells | about 50,000 | 51,416 at 7 lanes | synthesis, commit fa0d819 |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.888 ns, slack >= 0 | -20.1 ps on 1 endpoint; outputs -47.2 ps on 3 | sign-off, run 3 (*estimate*) |
-| AXI4-Lite clock | 1.776 ns, slack >= 0 | met | sign-off, run 3 |
-| Hold at SS and FF | slack >= 0 | -5.4 ps at FF on 3 endpoints, SS met | sign-off, run 3 |
-| Scan shift clock | 10 ns | setup met, hold as above | sign-off, run 3 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.888 ns, slack >= 0 | -17.0 ps on 1 endpoint; outputs met | sign-off, run 4 (*estimate*) |
+| AXI4-Lite clock | 1.776 ns, slack >= 0 | met | sign-off, run 4 |
+| Hold at SS and FF | slack >= 0 | -2.2 ps at FF on 3 endpoints, SS met | sign-off, run 4 |
+| Scan shift clock | 10 ns | setup met, hold as above | sign-off, run 4 |
 | Uncertainty, port delays, derates | 27/8 ps, locked budgets, 5% | in the constraints of both modes | early sign-off, CI |
-| Full scan, clock gating | all flops in 32 chains | 14,092 flops in 32 chains, shift test passes; 55 clock gates | `make scan-shift`, run 3 netlist |
-| Utilization over the L | 50% at the start | 49.6% at synthesis, 55.9% routed | floorplan, run 3 |
-| Signal layers | M1 to M7 | M1 to M7 | `make check-floorplan`, run 3 |
-| SLVT share | at most 28% | 1.8% | `make check-floorplan`, run 3 |
+| Full scan, clock gating | all flops in 32 chains | 14,093 flops in 32 chains, shift test passes; 55 clock gates | `make scan-shift`, run 4 netlist |
+| Utilization over the L | 50% at the start | 49.6% at synthesis, 56.1% routed | floorplan, run 4 |
+| Signal layers | M1 to M7 | M1 to M7 | `make check-floorplan`, run 4 |
+| SLVT share | at most 28% | 1.8% | `make check-floorplan`, run 4 |
 | Static IR drop | at most 3% per rail | 6.69% VDD, 8.59% VSS | sign-off, run 3 (*estimate*) |
-| Gather latency | at most 6, same for every bank | 6 for all 16 banks, spread 0 | bench, RTL and routed netlist of run 3 |
-| Throughput, strip workload | at least 0.75 triangle per lane per clock | 0.968 | bench, RTL and routed netlist of run 3 |
-| DRC, LVS, routing | clean | open: about 4,000 router markers, 116 shorts, 4 opens | sign-off, run 3 |
+| Gather latency | at most 6, same for every bank | 6 for all 16 banks, spread 0 | bench, RTL and routed netlists of runs 3 and 4 |
+| Throughput, strip workload | at least 0.75 triangle per lane per clock | 0.968 | bench, RTL and routed netlists of runs 3 and 4 |
+| DRC, LVS, routing | clean | open: 2,718 router markers, 103 shorts, 5 opens | sign-off, run 4 |
 | Sign-off | SIGNOFF PASS | not reached | `signoff/pending` |
 
 ## Building and testing
