@@ -21,6 +21,8 @@ Pins over the slew limit, SS    49          47
 Ports without a buffer          768         764
 LVS shorts / opens              116 / 4     103 / 5
 Reset synchronizer crossings    fail        pass
+Static drop VDD / VSS           6.69 / 8.59 6.39 / 8.19 %
+DRC markers judged              not counted 290 in 8 rules
 =============================== =========== ===========
 
 Report lines

@@ -49,7 +49,7 @@ on power figures that the specification gives as estimates.
 | Utilization over the L | 50% at the start | 49.6% at synthesis, 56.1% routed | floorplan, run 4 |
 | Signal layers | M1 to M7 | M1 to M7 | `make check-floorplan`, run 4 |
 | SLVT share | at most 28% | 1.8% | `make check-floorplan`, run 4 |
-| Static IR drop | at most 3% per rail | 6.69% VDD, 8.59% VSS | sign-off, run 3 (*estimate*) |
+| Static IR drop | at most 3% per rail | 6.39% VDD, 8.19% VSS | sign-off, run 4 (*estimate*) |
 | Gather latency | at most 6, same for every bank | 6 for all 16 banks, spread 0 | bench, RTL and routed netlists of runs 3 and 4 |
 | Throughput, strip workload | at least 0.75 triangle per lane per clock | 0.968 | bench, RTL and routed netlists of runs 3 and 4 |
 | DRC, LVS, routing | clean | open: 2,718 router markers, 103 shorts, 5 opens | sign-off, run 4 |
