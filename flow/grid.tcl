@@ -23,8 +23,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::flow::grid(cut_pitch_m8_m9)
 
 # Join each macro's M4 supply bars to the straps above
+# The macros draw most of the block's current through their M4 bars, so M5 straps cross them
+# more densely than the core's to carry it up to M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $::flow::grid(macro_halo)
+set strap $::flow::grid(macro_m5)
+add_pdn_stripe -grid macros -layer M5 -width [dict get $strap width] -spacing [dict get $strap spacing] \
+  -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -26,10 +26,61 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
-# Place one macro and keep it there
+# Return how far a macro's pin centre lies inside its nearest M5 track, in database units
+# Inside means toward the macro's body. The pins sit on the edge on M4, 24 nm wide, with the
+# macro's supply bars 48 nm in from the edge.
+proc pin_track_offset {inst x orient} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set pin_x ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    break
+  }
+  set left [expr {round($x * $dbu)}]
+  if {$orient eq "MY"} {
+    set center [expr {$left + [$master getWidth] - $pin_x}]
+    set inward -1
+  } else {
+    set center [expr {$left + $pin_x}]
+    set inward 1
+  }
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set below [expr {$origin + ($center - $origin) / $pitch * $pitch}]
+  set offsets [list [expr {$inward * ($below - $center)}] [expr {$inward * ($below + $pitch - $center)}]]
+  return [lindex [lsort -integer -decreasing [lmap offset $offsets {expr {abs($offset) <= $pitch / 2 ? $offset : -$pitch}}]] 0]
+}
+
+# Place one macro, a few sites to the right where that puts a track too far inside its pins,
+# keep it there and return its x
+# A track half a pitch inside the pins brings the router's vias next to the supply bars; one bank
+# so placed kept 400 markers at its pins after routing.
 proc put_macro {inst x y orient} {
+  set site_width [expr {double([[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]) \
+    / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set step 0} {$step < 8} {incr step} {
+    set shifted [expr {$x + $step * $site_width}]
+    set offset [pin_track_offset $inst $shifted $orient]
+    if {$offset <= $::flow::macros(pin_track_inside)} {
+      set x $shifted
+      break
+    }
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
+  return $x
 }
 
 set conn_macros [find_macros {*}$::flow::macros(connectivity)]
@@ -71,7 +122,7 @@ set margin [expr {$::flow::macros(min_row) + $::flow::macros(halo)}]
 set conn_y [snap_down [expr {$height - $conn_height}] $y_step]
 set x 0.0
 foreach inst $conn_macros orient {MY R0 MY R0} gap [list $channel $back_gap $channel $back_gap] {
-  put_macro $inst $x $conn_y $orient
+  set x [put_macro $inst $x $conn_y $orient]
   set x [snap_up [expr {$x + $conn_width + $gap}] $site_width]
 }
 
@@ -106,7 +157,7 @@ foreach {first second third fourth} $::flow::macros(lower_banks) {
   set y [snap_down [expr {$y - $bank_height}] $y_step]
   set x $row_x
   foreach bank [list $first $second $third $fourth] orient {MY R0 MY R0} gap [list $channel $back_gap $channel 0] {
-    put_macro [lindex $bank_macros $bank] $x $y $orient
+    set x [put_macro [lindex $bank_macros $bank] $x $y $orient]
     set right_end [expr {max($right_end, $x + $bank_width)}]
     set x [snap_up [expr {$x + $bank_width + $gap}] $site_width]
   }

@@ -36,6 +36,16 @@ foreach region $regions {
     -max_density $::flow::place(strip_density)]
 }
 
+# Thin out the cells at the inner corner while placing
+# The wires between the arms turn there, and at full density the router found more nets than tracks.
+if {[llength $::flow::place(corner_box)]} {
+  lassign $::flow::place(corner_box) corner_width corner_height
+  set corner_x [expr {double($notch_x) / $dbu}]
+  set corner_y [expr {double($notch_y) / $dbu}]
+  lappend strips [create_blockage -region [list [expr {$corner_x - $corner_width}] [expr {$corner_y - $corner_height}] \
+    $corner_x [expr {$corner_y + $corner_height}]] -max_density $::flow::place(corner_density)]
+}
+
 # Keep the lower banks' read registers and their crossbar stage beside the banks, among their channels
 # Placed freely, that logic splits across the banks, and the wires between its halves fill the
 # tracks over them.

@@ -23,8 +23,8 @@ proc bump_straps {block net_name layer} {
   return $straps
 }
 
-# Put each bump of a net's pattern on the nearest of its straps, and feed the strap over the pad
-# A bump is a pad, not a point, so the strap under it is fed along the pad's height.
+# Feed every strap of the net that runs under a bump's pad, along the pad's height
+# A bump is a pad, not a point, and the dense top straps put two of each net under it.
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 set pitch $::flow::power(bump_pitch)
@@ -37,25 +37,21 @@ foreach {net offset} $::flow::power(bumps) {
   set bumps 0
   for {set bump_y $first_y} {$bump_y < $height} {set bump_y [expr {$bump_y + $pitch}]} {
     for {set bump_x $first_x} {$bump_x < $width} {set bump_x [expr {$bump_x + $pitch}]} {
-      set nearest ""
+      set fed 0
       foreach strap $straps {
         lassign $strap x0 y0 x1 y1
         set x [expr {($x0 + $x1) / 2.0}]
-        if {$bump_y >= $y0 && $bump_y <= $y1 && abs($x - $bump_x) <= $pitch / 4.0
-            && ($nearest eq "" || abs($x - $bump_x) < abs([lindex $nearest 0] - $bump_x))} {
-          set nearest [list $x $y0 $y1]
+        if {abs($x - $bump_x) > $half || $bump_y < $y0 || $bump_y > $y1} {
+          continue
+        }
+        for {set y [expr {$bump_y - $half}]} {$y <= $bump_y + $half + 1e-6} {set y [expr {$y + $::flow::power(point_step)}]} {
+          if {$y >= $y0 && $y <= $y1} {
+            lappend points [format {["%s", %.3f, %.3f]} $layer $x $y]
+            set fed 1
+          }
         }
       }
-      if {$nearest eq ""} {
-        continue
-      }
-      lassign $nearest x y0 y1
-      for {set y [expr {$bump_y - $half}]} {$y <= $bump_y + $half + 1e-6} {set y [expr {$y + $::flow::power(point_step)}]} {
-        if {$y >= $y0 && $y <= $y1} {
-          lappend points [format {["%s", %.3f, %.3f]} $layer $x $y]
-        }
-      }
-      incr bumps
+      incr bumps $fed
     }
   }
   lappend lines "sources.$net = \[[join $points {, }]\]"

@@ -1,4 +1,5 @@
-# Routing stage
+# Routing stage, first part: global route, repair on global routes, detailed route
+# The second part, route_repair.tcl, starts from the database that this one writes.
 
 set corners {slow fast}
 set ::clock_tree_built 1
@@ -9,17 +10,17 @@ set_routing_layers -signal $::flow::setup(signal_layers) -clock $::flow::setup(c
 foreach {layer adjustment} $::flow::route(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set report [open $results/route.rpt w]
+set report [open $results/droute.rpt w]
 close $report
 
 # Route globally
 global_route -congestion_iterations $::flow::route(congestion_iterations) \
   -congestion_report_file $results/congestion.rpt -allow_congestion -verbose
-report_overflow $results/congestion.rpt $results/route.rpt global_
+report_overflow $results/congestion.rpt $results/droute.rpt global_
 
 # Repair setup, then hold, on the global routes
 estimate_parasitics -global_routing
-report_corner_slacks $results/route.rpt global_
+report_corner_slacks $results/droute.rpt global_
 global_route -start_incremental
 repair_design -slew_margin $::flow::route(slew_margin)
 repair_timing -setup -setup_margin $::flow::route(setup_margin)
@@ -29,10 +30,10 @@ set_dont_use $::flow::setup(hold_cells)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
-report_overflow $results/congestion_repair.rpt $results/route.rpt repaired_
+report_overflow $results/congestion_repair.rpt $results/droute.rpt repaired_
 estimate_parasitics -global_routing
-report_corner_slacks $results/route.rpt repaired_
-report_clock_arrivals $results/route.rpt
+report_corner_slacks $results/droute.rpt repaired_
+report_clock_arrivals $results/droute.rpt
 
 # Pull the notch's obstructions on the pin layers back from the notch edge
 # The notch edge pins end on the edge itself, so an obstruction that starts there touches every
@@ -56,23 +57,7 @@ foreach obstruction [$block getObstructions] {
 detailed_route -bottom_routing_layer $::flow::route(bottom_layer) -top_routing_layer $::flow::route(top_layer) \
   -droute_time_limit $::flow::route(time_limit) -output_drc $results/route_drc.rpt -verbose 1
 
-# Fill every gap in the rows, taps kept
-filler_placement $::flow::route(fillers)
-global_connect
-check_legal
-check_supplies
-check_notch_empty
-
-# Count what the router left
-report_violations $results/route_drc.rpt $results/route.rpt
-report_utilization $results/route.rpt
-
-# Save the stage before extraction, which drops the router's patches
-write_stage $results route
-
-# Time the routed design on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_corner_slacks $results/route.rpt
-report_clock_arrivals $results/route.rpt
-report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout}
-report_checks -path_delay min -group_path_count 2
+# Save the routed wires for the second part
+# Repair on extracted wires in this session, with the global routes still loaded, ended at
+# -87 ps and 828 markers; in a session that read the saved routes it ended at +5 ps and 805.
+write_db $results/droute.odb

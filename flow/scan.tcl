@@ -365,7 +365,17 @@ proc reorder_scan_chains {offsets} {
       }
       set previous [[$flop findITerm QN] getNet]
     }
+    # The output port keeps the buffer that buffer_ports put on it: the buffer takes the new end.
     set out [$block findBTerm "$::flow::scan(output)\[$index\]"]
+    set buffer ""
+    foreach iterm [[$out getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer ne ""} {
+      set out [$buffer findITerm A]
+    }
     set old [$out getNet]
     if {$old ne $previous} {
       $out disconnect

@@ -11,7 +11,7 @@ namespace eval flow {
   set setup(signal_layers) M2-M7
   set setup(clock_layers) M4-M7
   set setup(top_layer_rc) {M8 8.4e-3 M9 8.9e-3}
-  set setup(corner_process) {slow SS fast FF}
+  set setup(corner_process) {slow SS typical TT fast FF}
 
   # Floorplan
   # Fix the width at RTL freeze: 50% utilization over the L of the frozen
@@ -42,6 +42,7 @@ namespace eval flow {
   set pins(end_margin) 1.0
   set pins(corner_margin) 4.0
   set pins(clock_tolerance) 3.0
+  set pins(strap_margin) 0.3
 
   # Macros
   variable macros
@@ -51,9 +52,13 @@ namespace eval flow {
   set macros(min_row) 14.0
   set macros(channel) 16.2
   set macros(corner_gap) 0.0
-  set macros(notch_gap) 0.0
+  # The strip between the lower banks and the notch carries the wires that turn at the inner
+  # corner; at 1.8 um it held more nets than tracks.
+  set macros(notch_gap) 4.32
   set macros(back_gap) 0.54
-  set macros(bank_reach) 140.0
+  set macros(pin_track_inside) 6
+  # Bank 7's middle lies 144 um from the inner corner once the lower banks leave the strip.
+  set macros(bank_reach) 145.0
   set macros(lower_banks) {0 1 2 3 4 5 6 7}
   set macros(upper_banks) {8 9 10 11 12 13 14 15}
 
@@ -68,8 +73,9 @@ namespace eval flow {
   set grid(m5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   set grid(m6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
   set grid(m7) {width 0.544 spacing 0.544 pitch 10.8 offset 2.7}
-  set grid(m8) {width 1.6 spacing 1.6 pitch 25.0 offset 5.0}
-  set grid(m9) {width 1.6 spacing 1.6 pitch 25.0 offset 5.0}
+  set grid(m8) {width 1.96 spacing 2.04 pitch 8.0 offset 1.0}
+  set grid(m9) {width 1.96 spacing 2.04 pitch 8.0 offset 1.0}
+  set grid(macro_m5) {width 0.12 spacing 0.072 pitch 1.62 offset 1.65}
   set grid(cut_pitch_m6_m7) 0.078
   set grid(cut_pitch_m8_m9) 0.114
   set grid(macro_halo) 1.0
@@ -93,6 +99,8 @@ namespace eval flow {
   set place(layer_adjustment) 0.25
   set place(keep_resize_below_overflow) 1.0
   set place(strip_density) 5
+  set place(corner_box) {12.0 10.0}
+  set place(corner_density) 40
   set place(lower_arm_cells) {}
   set place(clock_wire_layer) M5
 
@@ -121,6 +129,9 @@ namespace eval flow {
   set route(congestion_iterations) 100
   set route(setup_margin) 0
   set route(hold_margin) 5
+  set route(routed_hold_margin) 5
+  set route(crossing_hold_uncertainty) 38
+  set route(crossing_hold_margin) 10
   set route(bottom_layer) M2
   set route(top_layer) M7
   set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -128,13 +139,15 @@ namespace eval flow {
   set route(notch_pin_gap) 0.1
   set route(slew_margin) 10
   set route(time_limit) 1200
+  set route(retry_time_limit) 900
 
   # Power feed points
-  # One VDD and one VSS bump every 50 um each way, the VSS bumps half a pitch off the VDD bumps.
+  # One pair of VDD and VSS bumps every 50 um each way, the VSS bump half a pitch right of the VDD
+  # bump, so that the lower arm's banks have as many bumps of each net nearby.
   variable power
   set power(bump_layer) M9
   set power(bump_pitch) 50.0
   set power(bump_pad) 16.0
   set power(point_step) 4.0
-  set power(bumps) {VDD {25.0 25.0} VSS {50.0 50.0}}
+  set power(bumps) {VDD {25.0 25.0} VSS {50.0 25.0}}
 }

@@ -169,11 +169,18 @@ foreach blockage [$block getBlockages] {
 if {!$covered} {
   lappend problems "no hard placement blockage covers the notch"
 }
+# The route stage pulls the obstruction on the notch edge's pin layers back by a gap narrower
+# than any wire with its spacing, so that the pins on the edge can be reached.
+set pin_gap [expr {round($::flow::route(notch_pin_gap) * $dbu)}]
 foreach layer $::flow::floorplan(obstruction_layers) {
   set covered 0
+  set reach $notch_x
+  if {$layer in $::flow::pins(side_layers)} {
+    set reach [expr {$notch_x + $pin_gap}]
+  }
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $notch_x && [$box yMin] <= $notch_y
+    if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $reach && [$box yMin] <= $notch_y
         && [$box xMax] >= $die_x && [$box yMax] >= $die_y} {
       set covered 1
     }

@@ -43,11 +43,11 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin is sampled only by its own reset synchronizer"
 
-# power feed points at the bumps, one VDD and one VSS bump every 50 um on M9,
-# written by the flow's final stage (power_sources.toml)
+# power feed points: one pair of VDD and VSS bumps every 50 um on M9, each feeding the straps
+# under its 16 um pad; copied from power_sources.toml, which the flow's final stage writes
 [power]
-sources.VDD = [["M9", 33.200, 17.000], ["M9", 33.200, 21.000], ["M9", 33.200, 25.000], ["M9", 33.200, 29.000], ["M9", 33.200, 33.000], ["M9", 83.200, 17.000], ["M9", 83.200, 21.000], ["M9", 83.200, 25.000], ["M9", 83.200, 29.000], ["M9", 83.200, 33.000], ["M9", 133.200, 17.000], ["M9", 133.200, 21.000], ["M9", 133.200, 25.000], ["M9", 133.200, 29.000], ["M9", 133.200, 33.000], ["M9", 183.200, 17.000], ["M9", 183.200, 21.000], ["M9", 183.200, 25.000], ["M9", 183.200, 29.000], ["M9", 183.200, 33.000], ["M9", 233.200, 17.000], ["M9", 233.200, 21.000], ["M9", 233.200, 25.000], ["M9", 233.200, 29.000], ["M9", 233.200, 33.000], ["M9", 33.200, 67.000], ["M9", 33.200, 71.000], ["M9", 33.200, 75.000], ["M9", 33.200, 79.000], ["M9", 33.200, 83.000], ["M9", 83.200, 67.000], ["M9", 83.200, 71.000], ["M9", 83.200, 75.000], ["M9", 83.200, 79.000], ["M9", 83.200, 83.000], ["M9", 133.200, 67.000], ["M9", 133.200, 71.000], ["M9", 133.200, 75.000], ["M9", 133.200, 79.000], ["M9", 133.200, 83.000], ["M9", 183.200, 67.000], ["M9", 183.200, 71.000], ["M9", 183.200, 75.000], ["M9", 183.200, 79.000], ["M9", 183.200, 83.000], ["M9", 233.200, 67.000], ["M9", 233.200, 71.000], ["M9", 233.200, 75.000], ["M9", 233.200, 79.000], ["M9", 233.200, 83.000], ["M9", 33.200, 117.000], ["M9", 33.200, 121.000], ["M9", 33.200, 125.000], ["M9", 33.200, 129.000], ["M9", 33.200, 133.000], ["M9", 83.200, 117.000], ["M9", 83.200, 121.000], ["M9", 83.200, 125.000], ["M9", 83.200, 129.000], ["M9", 83.200, 133.000], ["M9", 133.200, 117.000], ["M9", 133.200, 121.000], ["M9", 133.200, 125.000], ["M9", 133.200, 129.000], ["M9", 133.200, 133.000]]
-sources.VSS = [["M9", 55.000, 42.000], ["M9", 55.000, 46.000], ["M9", 55.000, 50.000], ["M9", 55.000, 54.000], ["M9", 55.000, 58.000], ["M9", 105.000, 42.000], ["M9", 105.000, 46.000], ["M9", 105.000, 50.000], ["M9", 105.000, 54.000], ["M9", 105.000, 58.000], ["M9", 155.000, 42.000], ["M9", 155.000, 46.000], ["M9", 155.000, 50.000], ["M9", 155.000, 54.000], ["M9", 155.000, 58.000], ["M9", 205.000, 42.000], ["M9", 205.000, 46.000], ["M9", 205.000, 50.000], ["M9", 205.000, 54.000], ["M9", 205.000, 58.000], ["M9", 255.000, 42.000], ["M9", 255.000, 46.000], ["M9", 255.000, 50.000], ["M9", 255.000, 54.000], ["M9", 255.000, 58.000], ["M9", 55.000, 92.000], ["M9", 55.000, 96.000], ["M9", 55.000, 100.000], ["M9", 55.000, 104.000], ["M9", 55.000, 108.000], ["M9", 105.000, 92.000], ["M9", 105.000, 96.000], ["M9", 105.000, 100.000], ["M9", 105.000, 104.000], ["M9", 105.000, 108.000], ["M9", 155.000, 92.000], ["M9", 155.000, 96.000], ["M9", 155.000, 100.000], ["M9", 155.000, 104.000], ["M9", 155.000, 108.000], ["M9", 55.000, 142.000], ["M9", 55.000, 146.000], ["M9", 55.000, 150.000], ["M9", 55.000, 154.000], ["M9", 55.000, 158.000], ["M9", 105.000, 142.000], ["M9", 105.000, 146.000], ["M9", 105.000, 150.000], ["M9", 105.000, 154.000], ["M9", 105.000, 158.000], ["M9", 155.000, 142.000], ["M9", 155.000, 146.000], ["M9", 155.000, 150.000], ["M9", 155.000, 154.000], ["M9", 155.000, 158.000]]
+sources.VDD = [["M9", 29.000, 17.000], ["M9", 29.000, 21.000], ["M9", 29.000, 25.000], ["M9", 29.000, 29.000], ["M9", 29.000, 33.000], ["M9", 21.000, 17.000], ["M9", 21.000, 21.000], ["M9", 21.000, 25.000], ["M9", 21.000, 29.000], ["M9", 21.000, 33.000], ["M9", 77.000, 17.000], ["M9", 77.000, 21.000], ["M9", 77.000, 25.000], ["M9", 77.000, 29.000], ["M9", 77.000, 33.000], ["M9", 69.000, 17.000], ["M9", 69.000, 21.000], ["M9", 69.000, 25.000], ["M9", 69.000, 29.000], ["M9", 69.000, 33.000], ["M9", 133.000, 17.000], ["M9", 133.000, 21.000], ["M9", 133.000, 25.000], ["M9", 133.000, 29.000], ["M9", 133.000, 33.000], ["M9", 125.000, 17.000], ["M9", 125.000, 21.000], ["M9", 125.000, 25.000], ["M9", 125.000, 29.000], ["M9", 125.000, 33.000], ["M9", 117.000, 17.000], ["M9", 117.000, 21.000], ["M9", 117.000, 25.000], ["M9", 117.000, 29.000], ["M9", 117.000, 33.000], ["M9", 181.000, 17.000], ["M9", 181.000, 21.000], ["M9", 181.000, 25.000], ["M9", 181.000, 29.000], ["M9", 181.000, 33.000], ["M9", 173.000, 17.000], ["M9", 173.000, 21.000], ["M9", 173.000, 25.000], ["M9", 173.000, 29.000], ["M9", 173.000, 33.000], ["M9", 229.000, 17.000], ["M9", 229.000, 21.000], ["M9", 229.000, 25.000], ["M9", 229.000, 29.000], ["M9", 229.000, 33.000], ["M9", 221.000, 17.000], ["M9", 221.000, 21.000], ["M9", 221.000, 25.000], ["M9", 221.000, 29.000], ["M9", 221.000, 33.000], ["M9", 29.000, 67.000], ["M9", 29.000, 71.000], ["M9", 29.000, 75.000], ["M9", 29.000, 79.000], ["M9", 29.000, 83.000], ["M9", 21.000, 67.000], ["M9", 21.000, 71.000], ["M9", 21.000, 75.000], ["M9", 21.000, 79.000], ["M9", 21.000, 83.000], ["M9", 77.000, 67.000], ["M9", 77.000, 71.000], ["M9", 77.000, 75.000], ["M9", 77.000, 79.000], ["M9", 77.000, 83.000], ["M9", 69.000, 67.000], ["M9", 69.000, 71.000], ["M9", 69.000, 75.000], ["M9", 69.000, 79.000], ["M9", 69.000, 83.000], ["M9", 133.000, 67.000], ["M9", 133.000, 71.000], ["M9", 133.000, 75.000], ["M9", 133.000, 79.000], ["M9", 133.000, 83.000], ["M9", 125.000, 67.000], ["M9", 125.000, 71.000], ["M9", 125.000, 75.000], ["M9", 125.000, 79.000], ["M9", 125.000, 83.000], ["M9", 117.000, 67.000], ["M9", 117.000, 71.000], ["M9", 117.000, 75.000], ["M9", 117.000, 79.000], ["M9", 117.000, 83.000], ["M9", 181.000, 67.000], ["M9", 181.000, 71.000], ["M9", 181.000, 75.000], ["M9", 181.000, 79.000], ["M9", 181.000, 83.000], ["M9", 173.000, 67.000], ["M9", 173.000, 71.000], ["M9", 173.000, 75.000], ["M9", 173.000, 79.000], ["M9", 173.000, 83.000], ["M9", 229.000, 67.000], ["M9", 229.000, 71.000], ["M9", 229.000, 75.000], ["M9", 229.000, 79.000], ["M9", 229.000, 83.000], ["M9", 221.000, 67.000], ["M9", 221.000, 71.000], ["M9", 221.000, 75.000], ["M9", 221.000, 79.000], ["M9", 221.000, 83.000], ["M9", 29.000, 117.000], ["M9", 29.000, 121.000], ["M9", 29.000, 125.000], ["M9", 29.000, 129.000], ["M9", 29.000, 133.000], ["M9", 21.000, 117.000], ["M9", 21.000, 121.000], ["M9", 21.000, 125.000], ["M9", 21.000, 129.000], ["M9", 21.000, 133.000], ["M9", 77.000, 117.000], ["M9", 77.000, 121.000], ["M9", 77.000, 125.000], ["M9", 77.000, 129.000], ["M9", 77.000, 133.000], ["M9", 69.000, 117.000], ["M9", 69.000, 121.000], ["M9", 69.000, 125.000], ["M9", 69.000, 129.000], ["M9", 69.000, 133.000], ["M9", 133.000, 117.000], ["M9", 133.000, 121.000], ["M9", 133.000, 125.000], ["M9", 133.000, 129.000], ["M9", 133.000, 133.000], ["M9", 125.000, 117.000], ["M9", 125.000, 121.000], ["M9", 125.000, 125.000], ["M9", 125.000, 129.000], ["M9", 125.000, 133.000], ["M9", 117.000, 117.000], ["M9", 117.000, 121.000], ["M9", 117.000, 125.000], ["M9", 117.000, 129.000], ["M9", 117.000, 133.000]]
+sources.VSS = [["M9", 57.000, 17.000], ["M9", 57.000, 21.000], ["M9", 57.000, 25.000], ["M9", 57.000, 29.000], ["M9", 57.000, 33.000], ["M9", 49.000, 17.000], ["M9", 49.000, 21.000], ["M9", 49.000, 25.000], ["M9", 49.000, 29.000], ["M9", 49.000, 33.000], ["M9", 105.000, 17.000], ["M9", 105.000, 21.000], ["M9", 105.000, 25.000], ["M9", 105.000, 29.000], ["M9", 105.000, 33.000], ["M9", 97.000, 17.000], ["M9", 97.000, 21.000], ["M9", 97.000, 25.000], ["M9", 97.000, 29.000], ["M9", 97.000, 33.000], ["M9", 153.000, 17.000], ["M9", 153.000, 21.000], ["M9", 153.000, 25.000], ["M9", 153.000, 29.000], ["M9", 153.000, 33.000], ["M9", 145.000, 17.000], ["M9", 145.000, 21.000], ["M9", 145.000, 25.000], ["M9", 145.000, 29.000], ["M9", 145.000, 33.000], ["M9", 201.000, 17.000], ["M9", 201.000, 21.000], ["M9", 201.000, 25.000], ["M9", 201.000, 29.000], ["M9", 201.000, 33.000], ["M9", 193.000, 17.000], ["M9", 193.000, 21.000], ["M9", 193.000, 25.000], ["M9", 193.000, 29.000], ["M9", 193.000, 33.000], ["M9", 257.000, 17.000], ["M9", 257.000, 21.000], ["M9", 257.000, 25.000], ["M9", 257.000, 29.000], ["M9", 257.000, 33.000], ["M9", 249.000, 17.000], ["M9", 249.000, 21.000], ["M9", 249.000, 25.000], ["M9", 249.000, 29.000], ["M9", 249.000, 33.000], ["M9", 57.000, 67.000], ["M9", 57.000, 71.000], ["M9", 57.000, 75.000], ["M9", 57.000, 79.000], ["M9", 57.000, 83.000], ["M9", 49.000, 67.000], ["M9", 49.000, 71.000], ["M9", 49.000, 75.000], ["M9", 49.000, 79.000], ["M9", 49.000, 83.000], ["M9", 105.000, 67.000], ["M9", 105.000, 71.000], ["M9", 105.000, 75.000], ["M9", 105.000, 79.000], ["M9", 105.000, 83.000], ["M9", 97.000, 67.000], ["M9", 97.000, 71.000], ["M9", 97.000, 75.000], ["M9", 97.000, 79.000], ["M9", 97.000, 83.000], ["M9", 153.000, 67.000], ["M9", 153.000, 71.000], ["M9", 153.000, 75.000], ["M9", 153.000, 79.000], ["M9", 153.000, 83.000], ["M9", 145.000, 67.000], ["M9", 145.000, 71.000], ["M9", 145.000, 75.000], ["M9", 145.000, 79.000], ["M9", 145.000, 83.000], ["M9", 201.000, 67.000], ["M9", 201.000, 71.000], ["M9", 201.000, 75.000], ["M9", 201.000, 79.000], ["M9", 201.000, 83.000], ["M9", 193.000, 67.000], ["M9", 193.000, 71.000], ["M9", 193.000, 75.000], ["M9", 193.000, 79.000], ["M9", 193.000, 83.000], ["M9", 257.000, 67.000], ["M9", 257.000, 71.000], ["M9", 257.000, 75.000], ["M9", 257.000, 79.000], ["M9", 257.000, 83.000], ["M9", 249.000, 67.000], ["M9", 249.000, 71.000], ["M9", 249.000, 75.000], ["M9", 249.000, 79.000], ["M9", 249.000, 83.000], ["M9", 57.000, 117.000], ["M9", 57.000, 121.000], ["M9", 57.000, 125.000], ["M9", 57.000, 129.000], ["M9", 57.000, 133.000], ["M9", 49.000, 117.000], ["M9", 49.000, 121.000], ["M9", 49.000, 125.000], ["M9", 49.000, 129.000], ["M9", 49.000, 133.000], ["M9", 105.000, 117.000], ["M9", 105.000, 121.000], ["M9", 105.000, 125.000], ["M9", 105.000, 129.000], ["M9", 105.000, 133.000], ["M9", 97.000, 117.000], ["M9", 97.000, 121.000], ["M9", 97.000, 125.000], ["M9", 97.000, 129.000], ["M9", 97.000, 133.000], ["M9", 153.000, 117.000], ["M9", 153.000, 121.000], ["M9", 153.000, 125.000], ["M9", 153.000, 129.000], ["M9", 153.000, 133.000], ["M9", 145.000, 117.000], ["M9", 145.000, 121.000], ["M9", 145.000, 125.000], ["M9", 145.000, 129.000], ["M9", 145.000, 133.000]]
 
 # the four-state reset check must catch a control register without reset
 [[fault]]
