@@ -30,7 +30,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl $(FLOW_COMMON)
 PLACE_SCRIPTS := flow/place.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
 CTS_SCRIPTS := flow/cts.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
-ROUTE_SCRIPTS := flow/route.tcl $(FLOW_COMMON)
+ROUTE_SCRIPTS := flow/route.tcl flow/route_repair.tcl $(FLOW_COMMON)
 FINAL_SCRIPTS := flow/final.tcl $(FLOW_COMMON)
 
 # Platform views for the stream
@@ -112,11 +112,13 @@ cts: $(CTS_DIR)/cts.odb
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	$(call run_stage,cts,flow/cts.tcl,INPUT_DB=$(PLACE_DIR)/place.odb)
 
-# Global route, repair, detailed route and fill
+# Global route, repair, detailed route; then, in a second session on the saved routes, repair on
+# extracted wires, routing again, and fill
 route: $(ROUTE_DIR)/route.odb
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
-	$(call run_stage,route,flow/route.tcl,INPUT_DB=$(CTS_DIR)/cts.odb)
+	$(call run_stage,droute,flow/route.tcl,INPUT_DB=$(CTS_DIR)/cts.odb)
+	$(call run_stage,route,flow/route_repair.tcl,INPUT_DB=$(ROUTE_DIR)/droute.odb)
 
 # Final database, DEF, stream, picture and power feed points
 final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png \
@@ -185,3 +187,30 @@ check-floorplan-cases: $(CHECK_DEF)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views: abstract, timing model and parasitics per corner, constraints, netlist, stream
+# Each corner is timed in a session of its own, and the first corner's session also writes the
+# views that no corner changes.
+VIEW_CORNERS ?= slow typical fast
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_FIRST := $(firstword $(VIEW_CORNERS))
+VIEWS_SCRIPTS := flow/views.tcl $(FLOW_COMMON)
+VIEWS_INPUTS := $(FINAL_DIR)/$(DESIGN).odb $(LAYOUT_SDC) $(VIEWS_SCRIPTS)
+VIEWS_COMMON := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .sdc .v)
+VIEWS_CORNER_FILES := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_DIR)/$(DESIGN)_$(corner),.lib .spef))
+
+.PHONY: views
+views: $(VIEWS_COMMON) $(VIEWS_CORNER_FILES) $(VIEWS_DIR)/$(DESIGN).gds
+
+$(VIEWS_DIR)/inputs.sha256: $(VIEWS_INPUTS) FORCE
+	$(call content_stamp,$(VIEWS_INPUTS),$(LAYOUT_OPTIONS))
+
+$(VIEWS_COMMON) $(addprefix $(VIEWS_DIR)/$(DESIGN)_$(VIEWS_FIRST),.lib .spef) &: $(VIEWS_DIR)/inputs.sha256
+	$(call run_stage,views_$(VIEWS_FIRST),flow/views.tcl,INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb VIEW_CORNER=$(VIEWS_FIRST) COMMON_VIEWS=1)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/inputs.sha256
+	$(call run_stage,views_$*,flow/views.tcl,INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb VIEW_CORNER=$*)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp -f $< $@
