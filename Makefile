@@ -54,19 +54,31 @@ ci:
 
 # Sign-off of the whole block: the flow to GDS, the sign-off command, then the
 # project's own checks on the final layout and netlist
+# The whole run records its figures in runs/signoff.csv. The own checks run even when sign-off
+# fails, and the target then fails with its status.
 FINAL_BASE := $(BUILD_DIR)/final/$(DESIGN)
+SIGNOFF_JOBS ?= 8
 signoff: final
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(DESIGN) || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
+OWN_CHECKS := reset-x \
+  "reset-x RESET_X_NETLIST=$(FINAL_BASE).v" \
+  "scan-shift SCAN_SHIFT_NETLIST=$(FINAL_BASE).v" \
+  "scan-shift-cases SCAN_SHIFT_NETLIST=$(FINAL_BASE).v" \
+  "check-floorplan CHECK_DEF=$(FINAL_BASE).def" \
+  "bench-netlist NETLIST_BENCH_NETLIST=$(FINAL_BASE).v"
 own-checks:
 	@echo "own checks: reset, scan, floorplan and bench runs on the final layout"
-	$(MAKE) reset-x
-	$(MAKE) reset-x RESET_X_NETLIST=$(FINAL_BASE).v
-	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_BASE).v
-	$(MAKE) scan-shift-cases SCAN_SHIFT_NETLIST=$(FINAL_BASE).v
-	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_BASE).def
-	$(MAKE) bench-netlist NETLIST_BENCH_NETLIST=$(FINAL_BASE).v
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check: make $$check"; \
+	  $(MAKE) $$check || { echo "own check failed: make $$check"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "own checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD_DIR)
