@@ -58,6 +58,4 @@ detailed_route -bottom_routing_layer $::flow::route(bottom_layer) -top_routing_l
   -droute_time_limit $::flow::route(time_limit) -output_drc $results/route_drc.rpt -verbose 1
 
 # Save the routed wires for the second part
-# Repair on extracted wires in this session, with the global routes still loaded, ended at
-# -87 ps and 828 markers; in a session that read the saved routes it ended at +5 ps and 805.
 write_db $results/droute.odb

@@ -42,7 +42,7 @@ namespace eval flow {
   set pins(end_margin) 1.0
   set pins(corner_margin) 4.0
   set pins(clock_tolerance) 3.0
-  set pins(strap_margin) 0.3
+  set pins(strap_margin) 0.6
 
   # Macros
   variable macros
