@@ -49,7 +49,7 @@ proc strap_bands {layer_name extent} {
   set span [expr {2 * [dict get $strap width] + [dict get $strap spacing]}]
   set bands {}
   for {set start [dict get $strap offset]} {$start < $extent} {set start [expr {$start + [dict get $strap pitch]}]} {
-    lappend bands [list [expr {$start - $margin}] [expr {$start + $span + $margin}]]
+    lappend bands [list [expr {max(0.0, $start - $margin)}] [expr {min($extent, $start + $span + $margin)}]]
   }
   return $bands
 }
