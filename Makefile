@@ -54,13 +54,15 @@ ci:
 
 # Sign-off of the whole block: the flow to GDS, the sign-off command, then the
 # project's own checks on the final layout and netlist
-# The whole run records its figures in runs/signoff.csv. The own checks run even when sign-off
-# fails, and the target then fails with its status.
+# A whole run is compared with the figures in runs/signoff.csv; give SIGNOFF_FLAGS=--record to
+# write them anew after a change that moves them. The own checks run even when sign-off fails,
+# and the target then fails with its status.
 FINAL_BASE := $(BUILD_DIR)/final/$(DESIGN)
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(DESIGN) || status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
