@@ -98,6 +98,7 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - medium
      - The integration notes limit the skew to 30 ps, and the constraints
        add it to the uncertainty of every path between the two clocks.
-     - sign-off timing, runs 3 and 4: with the skew in, three crossing
-       paths miss hold by up to 2.2 ps at FF in run 4, listed in
-       ``signoff/pending``
+     - sign-off timing, runs 3 to 7: with the skew in, three crossing
+       paths missed hold by up to 2.2 ps at FF in run 4; the route stage
+       now repairs these paths with 10 ps more hold margin, and hold is
+       met at FF by 8.3 ps in run 7

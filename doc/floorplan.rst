@@ -18,16 +18,20 @@ from a channel.
 
 The sixteen position banks (``fakeregfile_128x64``) are placed so that each
 lies close to the inner corner, where the return crossbar's second stage
-sits. Banks 0 to 7 stand in the lower arm under the notch, and banks 8 to
-15 in a column of mirrored pairs in the left arm, right of the connectivity
-macros. Every bank's pin edge faces a channel shared with its mirrored
-neighbour.
+sits. Banks 0 to 7 stand in the lower arm under the notch, in two rows that
+leave a 6 um strip below the notch for the wires that turn at the inner
+corner. Banks 8 to 15 stand in a column of mirrored pairs in the left arm,
+right of the connectivity macros. Every bank's pin edge faces a channel
+shared with its mirrored neighbour. The macros' pins are 24 nm wide on their
+edge, so each macro is moved right by up to seven sites until the nearest
+M5 track lies no more than 6 nm inside its pins, which keeps the router's
+vias off the macro's own supply bars.
 
-The table gives each bank's lower left corner and orientation, the
+The table gives each bank's lower left corner and orientation in run 7, the
 Manhattan distance from the middle of its pin edge to the inner corner,
 and its gather latency from the lane request to the output register as
 measured by the bench's ``gather_latency`` run on the routed netlist of run
-3 (four-state simulation, cell models, no delays). Every bank was read by
+7 (four-state simulation, cell models, no delays). Every bank was read by
 three one-triangle meshlets, and all three gave the same latency.
 
 .. list-table::
@@ -39,87 +43,87 @@ three one-triangle meshlets, and all three gave the same latency.
      - To the inner corner (um)
      - Gather latency (clocks)
    * - 0
-     - (179.33, 49.68)
+     - (163.30, 45.36)
      - FN, pins on the right
-     - 43
+     - 31
      - 6
    * - 1
-     - (203.90, 49.68)
+     - (187.87, 45.36)
      - N, pins on the left
-     - 59
+     - 47
      - 6
    * - 2
-     - (212.81, 49.68)
+     - (196.94, 45.36)
      - FN, pins on the right
-     - 76
+     - 65
      - 6
    * - 3
-     - (237.38, 49.68)
+     - (221.56, 45.36)
      - N, pins on the left
-     - 93
+     - 81
      - 6
    * - 4
-     - (179.33, 15.12)
+     - (187.87, 10.80)
      - FN, pins on the right
-     - 78
+     - 90
      - 6
    * - 5
-     - (203.90, 15.12)
+     - (212.49, 10.80)
      - N, pins on the left
-     - 94
+     - 107
      - 6
    * - 6
-     - (212.81, 15.12)
+     - (221.56, 10.80)
      - FN, pins on the right
-     - 111
+     - 124
      - 6
    * - 7
-     - (237.38, 15.12)
+     - (246.19, 10.80)
      - N, pins on the left
-     - 127
+     - 140
      - 6
    * - 8
-     - (100.44, 136.08)
+     - (100.60, 136.08)
      - FN, pins on the right
      - 122
      - 6
    * - 9
-     - (125.01, 136.08)
+     - (125.23, 136.08)
      - N, pins on the left
      - 106
      - 6
    * - 10
-     - (100.44, 101.52)
+     - (100.60, 101.52)
      - FN, pins on the right
      - 88
      - 6
    * - 11
-     - (125.01, 101.52)
+     - (125.23, 101.52)
      - N, pins on the left
-     - 72
+     - 71
      - 6
    * - 12
-     - (100.44, 66.96)
+     - (100.60, 66.96)
      - FN, pins on the right
      - 56
      - 6
    * - 13
-     - (125.01, 66.96)
+     - (125.23, 66.96)
      - N, pins on the left
-     - 40
+     - 39
      - 6
    * - 14
-     - (100.44, 32.40)
+     - (100.60, 32.40)
      - FN, pins on the right
      - 90
      - 6
    * - 15
-     - (125.01, 32.40)
+     - (125.23, 32.40)
      - N, pins on the left
      - 74
      - 6
 
-The farthest bank, bank 7 in the lower right of the lower arm, is 127 um
+The farthest bank, bank 7 in the lower right of the lower arm, is 140 um
 from the inner corner. Its read data passes the bank's own data register
 (edge 3) and the first crossbar stage of its group (edge 4) before it
 crosses to the second stage at the corner (edge 5), so no single stage
@@ -137,3 +141,7 @@ left         ``l2_req_*``, ``l2_rsp_*``                  M4, M6
 bottom       ``desc_*``, ``s_axi_*``, ``scan_*``, clocks  M5, M7
 notch edge   ``tri_*``                                   M4, M6
 ============ =========================================== ============
+
+Every pin keeps 0.6 um clear of the supply straps on its own layer (M6 on
+the left and notch edges, M5 and M7 on the bottom edge), because a pin
+beside a strap can only be left along the strap.

@@ -70,14 +70,45 @@ Ports        Delay  Clock
 Power
 -----
 
-The grid is meant to be fed from the chip's bumps through M9, one VDD and
-one VSS bump every 50 um in both directions. The macros are taken at
-2.5 mW per connectivity macro and 1.5 mW per position bank. The block's own
-share of the static drop is not yet within its 3% limit (see the README).
+The grid is fed from the chip's bumps through M9, one pair of VDD and VSS
+bumps every 50 um in both directions, the VSS bump 25 um right of the VDD
+bump (the first pair at (25, 25) and (50, 25) um). M8 and M9 carry straps
+of 1.96 um for each net at an 8 um pitch, and they are the block's supply
+pins, so the chip's grid lands on them. The macros are taken at 2.5 mW per
+connectivity macro and 1.5 mW per position bank. Sign-off adds those
+figures to the macros' own Liberty power, 146 mW of the block's 180.5 mW at
+the workload, and reads a static drop of 2.29% on VDD and 2.42% on VSS in
+run 7, against the 3% limit. The drop of the chip's grid above M9 adds to
+this.
 
 Hand-off views
 --------------
 
-The GDS, the routed DEF and netlist of the latest full pass are built by
-``make final``. The LEF abstract, the timing views by corner, the SPEF and
-the hand-off SDC are not yet built by the Makefile.
+``make final`` builds the GDS, the routed DEF and the netlist. ``make views``
+then writes the hand-off set into ``build/meshlet_decoder/views/``:
+
+=================================== ===============================================
+File                                Contents
+=================================== ===============================================
+``meshlet_decoder.gds``             stream of the final layout
+``meshlet_decoder.lef``             abstract with every pin, the outline's box and
+                                    the obstructions of the L on M1 to M9
+``meshlet_decoder_slow.lib``        timing model at SS, 0.63 V, 100 C
+``meshlet_decoder_typical.lib``     timing model at TT
+``meshlet_decoder_fast.lib``        timing model at FF
+``meshlet_decoder_CORNER.spef``     extracted parasitics, one file for each corner
+``meshlet_decoder.sdc``             constraints of the functional mode, with the
+                                    clock trees built
+``meshlet_decoder.v``               netlist of the final layout
+=================================== ===============================================
+
+LEF cannot draw an L, so the abstract's size is the bounding box, 272.16 x
+170.10 um. The notch carries no obstruction in the abstract, so that
+primitive setup can be placed in it and reach the ``tri_*`` pins on its
+edge. The timing models are written from extracted parasitics, one corner
+for each session, and without the driving cells of the block's own
+constraints, so the chip level applies its own drivers. The extraction
+rules have one corner, so the SPEF files differ only in the order of their
+lines. The SDC's input delays refer to register clock pins inside the block
+(``-reference_pin``), so it serves with the full netlist, not with the timing
+model.

@@ -396,7 +396,7 @@ fill behind them. The four connectivity macros sit in the upper left of the
 left arm, in two mirrored pairs whose pins face a shared channel, with the
 decoder below them. Position banks 0 to 7 sit in the lower arm below the
 notch and banks 8 to 15 in the upper right of the left arm, in mirrored
-pairs, so that every bank lies within about 140 um of the inner corner at
+pairs, so that every bank lies within about 145 um of the inner corner at
 ``(0.6W, 0.5H)``. The crossbar's second stage sits at the inner corner and
 the output register along the notch edge. The clock pins sit on the bottom
 edge below the L's centroid, near ``(0.42W, 0.44H)``.
@@ -407,7 +407,11 @@ Power
 M1 and M2 carry the rails, M5 and M6 the straps, and M7 reaches M8 and M9,
 which carry the top level's grid and are the supply pins. Signals use M1 to
 M7. The grid is fed at points on M9 that stand for the chip's bumps, one
-pair of VDD and VSS bumps every 50 um in both directions. Macro power is
-taken as 2.5 mW per connectivity macro and 1.5 mW per position bank, 34 mW
-in all. The static drop is at most 3% of 0.7 V (21 mV) on each rail. SLVT
-cells are at most 28% of all cells.
+pair of VDD and VSS bumps every 50 um in both directions, the VSS bump 25 um
+right of the VDD bump. M8 and M9 carry straps of 1.96 um for each net at an
+8 um pitch, so that two straps of each net run under every 16 um bump pad.
+M5 straps cross every macro at a 1.62 um pitch, because the macros draw most
+of the current through their M4 supply bars. Macro power is taken as 2.5 mW
+per connectivity macro and 1.5 mW per position bank, 34 mW in all. The
+static drop is at most 3% of 0.7 V (21 mV) on each rail. SLVT cells are at
+most 28% of all cells.

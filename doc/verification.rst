@@ -105,16 +105,19 @@ Own checks
 Check               Result
 =================== ===========================================================
 ``reset-x``         no control output unknown after reset, RTL, four states
-``scan-shift``      all 32 chains shift intact on the placed and routed
-                    netlists (14,093 flops in run 4: 31 chains on ``clk``,
-                    one on ``axi_clk``); a broken chain fails it
-``check-floorplan`` utilization over the L, empty notch, pin sides, macro
-                    orientation, routing layers and chains; six bad layouts
-                    each fail it
-``bench-netlist``   ``gather_latency`` and ``workload`` on the routed netlists
-                    of runs 3 and 4
-``reset-x`` netlist the same reset check on the routed netlist of run 4
+``scan-shift``      all 32 chains shift intact on the routed netlist (14,093
+                    flops in run 7: 31 chains of 450 or 451 on ``clk``, one of
+                    119 on ``axi_clk``); a broken chain fails it
+``check-floorplan`` utilization over the L, empty notch, keep-outs, pin
+                    sides, macro orientation, routing layers, chains and the
+                    SLVT share; seven bad layouts each fail it
+``bench-netlist``   ``gather_latency`` (6 for every bank, spread 0) and
+                    ``workload`` (0.968) on the routed netlist of run 7
+``reset-x`` netlist the same reset check on the routed netlist of run 7
 =================== ===========================================================
+
+``make signoff`` runs all of them after the sign-off command, and every one
+passed in run 7.
 
 The clock gates' test enable is ``scan_en``, which every bench run holds at
 0, so their test path is exercised only by the scan shift test.

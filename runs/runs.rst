@@ -4,7 +4,10 @@ Runs
 One row per run that decided something. Slack is at SS with 5% derates and
 the specification's uncertainty; before the clock tree, clocks are ideal.
 Overflow at placement is the placer's density overflow; at global route it
-is the router's.
+is the router's. ``signoff.csv`` beside this file was written by the
+sign-off command's ``--record`` in run 7 and is not edited by hand. A later
+``make signoff`` compares its figures with it, and ``make signoff
+SIGNOFF_FLAGS=--record`` writes it anew.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +62,33 @@ is the router's.
      - 2,718 router markers
      - see record
      - :doc:`004_frozen_rtl_layout`
+   * - 5a to 5e
+     - fa0d819 (RTL), settings of 9aedfbe
+     - routed, final database; timing sign-off of 5a only
+     - +0.5 to +16.7 (flow)
+     - 0
+     - +5.2 to +6.5 at FF (flow)
+     - 0, 576 in 5c
+     - 1,758 to 79 router markers
+     - 10,604 to 10,658
+     - :doc:`005_routing_closure`
+   * - 6
+     - 2e9c86d (clean checkout)
+     - routed, GDS, whole sign-off, own checks
+     - +25.6 (sign-off)
+     - 0
+     - +4.5 at FF
+     - 0
+     - 2 router markers, 2 DRC
+     - 10,690
+     - :doc:`006_clean_checkout_pass`
+   * - 7
+     - b487d99, 9719f4b (clean checkout)
+     - routed, GDS, SIGNOFF PASS, own checks
+     - +36.8 (sign-off)
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 10,648
+     - :doc:`007_signoff_pass`
