@@ -19,7 +19,7 @@ Edge               Ports                                            Layers
 left (x = 0)       ``l2_req_*``, ``l2_rsp_*``                       M4, M6
 bottom (y = 0)     ``desc_*``, ``s_axi_*``, ``scan_*``, ``clk``,    M5, M7
                    ``axi_clk``, ``rst_n``, ``axi_rst_n``
-notch (x = 163.30) ``tri_*``, from y = 85.05 upwards                M4, M6
+notch (x = 163.30) ``tri_*``, from y = 89.05 upwards                M4, M6
 ================== ================================================ ========
 
 Signals use M1 to M7. The supply pins are the M8 and M9 straps of the

@@ -20,12 +20,12 @@ outline with it. The figures below come from run 7 unless a row names
 another run; [runs/runs.rst](runs/runs.rst) records every run and
 `runs/signoff.csv` holds the figures that sign-off recorded.
 
-Three margins are thin and are worth knowing before you change the
-layout. The slowest register on a port path has its clock 42.8 ps after the
+Three margins are thin, and two checks are partial, which is worth knowing
+before you change the layout. The slowest register on a port path has its clock 42.8 ps after the
 mean at SS, against the 44.4 ps that sign-off allows, because the tree
 builder does not bound those registers (run 6 missed by 9.7 ps on this
-check). Hold at FF is met by 8.3 ps. The drop is 2.42% of the 3% limit. The
-DRC deck ran on 101 of the die's 504 windows, the sample that sign-off
+check). Hold at FF is met by 8.3 ps, and the drop is 2.42% of the 3% limit.
+The DRC deck ran on 101 of the die's 504 windows, the sample that sign-off
 draws, and leaves 105,021 markers in 13 rules that stock blocks also break
 unjudged. LVS is a trace of the GDS's metal to the cells' pins, because the
 kit has no LVS deck, and the SRAMs are black boxes taken as their LEF pins.
