@@ -92,3 +92,13 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,648
      - :doc:`007_signoff_pass`
+   * - 8
+     - ecb6547 (clean checkout)
+     - routed, GDS, SIGNOFF PASS with the record compared, own checks
+     - +36.8 (sign-off)
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 10,648
+     - :doc:`008_reproduced`

@@ -18,7 +18,10 @@ passed, with nothing pending, and the project's own checks passed on its final l
 and netlist (see below). The RTL is frozen at commit fa0d819 and the
 outline with it. The figures below come from run 7 unless a row names
 another run; [runs/runs.rst](runs/runs.rst) records every run and
-`runs/signoff.csv` holds the figures that sign-off recorded.
+`runs/signoff.csv` holds the figures that sign-off recorded. Run 8, `make
+signoff` from a clean checkout of commit ecb6547, rebuilt the same layout
+and passed again, with its figures compared against that record (30
+passed).
 
 Three margins are thin, and two checks are partial, which is worth knowing
 before you change the layout. The slowest register on a port path has its clock 42.8 ps after the
@@ -26,7 +29,8 @@ mean at SS, against the 44.4 ps that sign-off allows, because the tree
 builder does not bound those registers (run 6 missed by 9.7 ps on this
 check). Hold at FF is met by 8.3 ps, and the drop is 2.42% of the 3% limit.
 The DRC deck ran on 101 of the die's 504 windows, the sample that sign-off
-draws, and leaves 105,021 markers in 13 rules that stock blocks also break
+draws, and passed again on three other draws (`--seed` 2, 3 and 4, run 8's
+record); it leaves 105,021 markers in 13 rules that stock blocks also break
 unjudged. LVS is a trace of the GDS's metal to the cells' pins, because the
 kit has no LVS deck, and the SRAMs are black boxes taken as their LEF pins.
 
