@@ -89,6 +89,10 @@ tapcell -distance $::flow::taps(distance) -tapcell_master $::flow::taps(master) 
 source $flow_dir/pins.tcl
 source $flow_dir/grid.tcl
 
+# Place the spare clusters, fixed, before the cells come in
+source $flow_dir/spares.tcl
+place_spares
+
 # Check the stage
 check_macros
 check_supplies -floorplanning

@@ -70,6 +70,25 @@ namespace eval flow {
   set taps(master) TAPCELL_ASAP7_75t_R
   set taps(distance) 25
 
+  # Spare cells
+  # Clusters on a regular pattern over both arms, each within reach of its point, with the mix
+  # as type, cell and count. A used spare flop keeps its clock and its place in a chain.
+  variable spares
+  set spares(mix) {nand2 NAND2x1 2 nor2 NOR2x1 2 inv INVx2 3 aoi21 AOI21x1 1 oai21 OAI21x1 1 ao22 AO22x1 1
+    xor2 XOR2x2 1 buf BUFx8 1 sdfh SDFHx1 2}
+  set spares(tie) TIELOx1
+  set spares(vt) R
+  set spares(rows) 2
+  set spares(pitch) 25.0
+  set spares(clusters) 61
+  set spares(reach) 12.0
+  set spares(clock) clk
+  set spares(macro_keepout) 3.0
+  set spares(edge_keepout) 6.0
+  set spares(revision_cells) {*u_revision*u_tie_*}
+  set spares(revision_bits) 8
+  set spares(revision_reach) 20.0
+
   # Power grid
   variable grid
   set grid(rail_width) 0.018
