@@ -27,9 +27,9 @@ LAYOUT_OPTIONS := $(LAYPNR) $(LAYPNR_FLAGS) platform=$(PLATFORM_DIR)
 
 # Scripts that each stage runs
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl $(FLOW_COMMON)
-PLACE_SCRIPTS := flow/place.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
-CTS_SCRIPTS := flow/cts.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/spares.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl $(FLOW_COMMON)
+PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
+CTS_SCRIPTS := flow/cts.tcl flow/spares.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
 ROUTE_SCRIPTS := flow/route.tcl flow/route_repair.tcl $(FLOW_COMMON)
 FINAL_SCRIPTS := flow/final.tcl $(FLOW_COMMON)
 
