@@ -42,6 +42,8 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	@echo "ci: four-state reset check"
 	$(MAKE) reset-x
+	@echo "ci: synthesis check cases"
+	$(MAKE) synth-cases
 	@echo "ci: synthesis, floorplan and placement"
 	$(MAKE) place
 	@echo "ci: equivalence of the placed netlist"

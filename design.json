@@ -2,6 +2,7 @@
   "top": "meshlet_decoder",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/revision_byte.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_sp_256x128.sv",
     "rtl/sram_1r1w_128x64.sv",

@@ -128,7 +128,7 @@ the selected bits of ``ERROR``.
 ====== =============== ====== ========== ===================================
 Offset Name            Access Reset      Meaning
 ====== =============== ====== ========== ===================================
-0x000  ``ID``          RO     0x4D494401 block identifier and version
+0x000  ``ID``          RO     0x4D494402 block identifier and release
 0x004  ``CONTROL``     RW     0x00000001 bit 0 ``ENABLE``: accept descriptors
 0x008  ``STATUS``      RO     0x000C0001 see below
 0x00C  ``ERROR``       W1C    0          sticky malformed-input bits 3:0
@@ -140,6 +140,10 @@ Offset Name            Access Reset      Meaning
 ====== =============== ====== ========== ===================================
 
 RW0 counters count up, wrap at 2^32, and clear on any write.
+
+``ID`` bits 31:8 are fixed at 0x4D4944. Bits 7:0 count layout releases
+(0x01 for release 1.0, 0x02 for release 1.1). They are set by tie cells,
+which a change of the metal layers alone can swap.
 
 ``STATUS`` has bit 0 ``IDLE`` (no slot occupied), bits 11:8 the number of
 occupied slots and bits 19:16 the credits in hand.

@@ -415,3 +415,13 @@ of the current through their M4 supply bars. Macro power is taken as 2.5 mW
 per connectivity macro and 1.5 mW per position bank, 34 mW in all. The
 static drop is at most 3% of 0.7 V (21 mV) on each rail. SLVT cells are at
 most 28% of all cells.
+
+Layout release
+~~~~~~~~~~~~~~
+
+The low byte of ``ID`` counts layout releases and is the only part of
+``ID`` that changes between them. Every bit of it has a tie-high and a
+tie-low cell of its own, and only the one that gives the bit's value is
+connected. Both cells of every bit must be kept through synthesis and
+layout, the open one too, so that a release that changes only metal layers
+can set its number by rewiring them.

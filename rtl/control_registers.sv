@@ -34,7 +34,17 @@ module control_registers (
   localparam logic [9:0]  ADDRESS_BEATS = 10'h006;
   localparam logic [9:0]  ADDRESS_CREDIT_WAIT = 10'h007;
   localparam logic [9:0]  ADDRESS_SCRATCH = 10'h008;
-  localparam logic [31:0] IDENTIFIER = 32'h4D49_4401;
+  localparam logic [23:0] IDENTIFIER = 24'h4D_4944;
+  localparam logic [7:0]  REVISION = 8'h02;
+
+  // Take the layout release from tie cells
+  logic [7:0] revision;
+
+  revision_byte #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // Start an access on a new request
   logic access;
@@ -122,7 +132,7 @@ module control_registers (
 
   always_comb begin
     case (register_address)
-      ADDRESS_ID:          read_value = IDENTIFIER;
+      ADDRESS_ID:          read_value = {IDENTIFIER, revision};
       ADDRESS_CONTROL:     read_value = {31'd0, enable};
       ADDRESS_STATUS:      read_value = status;
       ADDRESS_ERROR:       read_value = {28'd0, error};

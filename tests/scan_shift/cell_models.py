@@ -33,33 +33,35 @@ def read_blocks(path):
 def main():
     parser = argparse.ArgumentParser(description="Write one library of the kit's cell models for the R, L and SL thresholds")
     parser.add_argument("models", nargs="+")
-    parser.add_argument("--skip", nargs="*", default=[], help="modules that the project models itself")
+    parser.add_argument("--skip", nargs="*", default=[],
+                        help="modules that the project models itself, whose other thresholds are still copied")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
-    # Keep the first of each name and leave out the project's own
+    # Keep the first of each name
     # The kit's files repeat their primitives, and simulators differ on which of two blocks of one
     # name they take.
     kept = {}
     for path in options.models:
         for kind, name, lines in read_blocks(path):
-            if name not in kept and name not in options.skip:
+            if name not in kept:
                 kept[name] = (kind, lines)
 
-    # Copy each regular-threshold module to the L and SL names
-    # The kit has only the regular-threshold views, whose function the others share.
+    # Copy each regular-threshold module to the L and SL names, less the project's own
+    # The kit has only the regular-threshold views, whose function the others share. A netlist
+    # can hold the L or SL twin of a cell that the project models at R, such as the tie cells
+    # that the layout flow adds, so those twins are still copied from the kit.
     output = []
     modules = 0
     for name, (kind, lines) in kept.items():
-        output += lines
-        if kind != "module" or not THRESHOLD.search(name):
+        if name not in options.skip:
+            output += lines
             modules += kind == "module"
+        if kind != "module" or not THRESHOLD.search(name):
             continue
-        for threshold in ("R", "L", "SL"):
+        for threshold in ("L", "SL"):
             copy = f"{name[:-1]}{threshold}"
-            if threshold == "R":
-                modules += 1
-            elif copy not in kept and copy not in options.skip:
+            if copy not in kept and copy not in options.skip:
                 output += [re.sub(rf"\b{name}\b", copy, line, count=1) for line in lines]
                 modules += 1
 
