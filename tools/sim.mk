@@ -2,7 +2,9 @@
 
 POPPY ?= poppy
 SIM_DIR := $(BUILD_DIR)/sim
-SIM_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
+SIM_CELLS := ICGx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+SIM_CELL_FILES := $(foreach cell,$(SIM_CELLS),tb/models/$(cell).v)
+SIM_MODELS := $(SIM_CELL_FILES) tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
 
 # Netlist to check, empty for the RTL
 RESET_X_NETLIST ?=
@@ -27,10 +29,10 @@ SCAN_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7s
 
 .PHONY: scan-shift scan-shift-cases
 
-# Gather the kit's cell models for all three thresholds, less the clock gate modelled in tb/models
-$(SCAN_SHIFT_DIR)/cells.v: tests/scan_shift/cell_models.py $(SCAN_KIT_MODELS)
+# Gather the kit's cell models for all three thresholds, less the cells modelled in tb/models
+$(SCAN_SHIFT_DIR)/cells.v: tests/scan_shift/cell_models.py $(SCAN_KIT_MODELS) tools/sim.mk
 	@mkdir -p $(@D)
-	python3 tests/scan_shift/cell_models.py $(SCAN_KIT_MODELS) --skip ICGx1_ASAP7_75t_R --output $@
+	python3 tests/scan_shift/cell_models.py $(SCAN_KIT_MODELS) --skip $(SIM_CELLS) --output $@
 
 # Trace the chains of a netlist and shift through them: $(call scan_shift_run,netlist,name)
 define scan_shift_run
@@ -79,7 +81,7 @@ BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('de
 bench-netlist: $(SCAN_SHIFT_DIR)/cells.v
 	@test -f $(NETLIST_BENCH_NETLIST) || { echo "bench-netlist: no netlist $(NETLIST_BENCH_NETLIST)" >&2; exit 1; }
 	@mkdir -p $(NETLIST_BENCH_DIR)
-	@printf '%s\n' $(NETLIST_BENCH_NETLIST) $(SCAN_SHIFT_DIR)/cells.v tb/models/ICGx1_ASAP7_75t_R.v $(BENCH_FILES) \
+	@printf '%s\n' $(NETLIST_BENCH_NETLIST) $(SCAN_SHIFT_DIR)/cells.v $(SIM_CELL_FILES) $(BENCH_FILES) \
 	  > $(NETLIST_BENCH_DIR)/files.f
 	@failed=0; \
 	for run in $(NETLIST_BENCH_RUNS); do \

@@ -49,14 +49,39 @@ $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	@{ sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_OPTIONS) $(SYNTH_VTS) $(SYNTH_DONT_USE)'; } | sha256sum | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "synth: inputs changed"; fi
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@echo "synth: gatesyn on $(words $(RTL_FILES)) files, log in $(SYNTH_DIR)/synth.log"
-	SYNTH_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_LANES=$(LANES) \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+SYNTH_ENV = SYNTH_TOP=$(DESIGN) SYNTH_LANES=$(LANES) \
+	SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_MACRO_LIBERTY="$(MACRO_LIBERTY)" \
 	SYNTH_LEF="$(SYNTH_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: gatesyn on $(words $(RTL_FILES)) files, log in $(SYNTH_DIR)/synth.log"
+	$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL="$(RTL_FILES)" \
 	$(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Each bad case edits a copy of the RTL and must stop synthesis with its own message
+SYNTH_CASES_DIR := $(BUILD_DIR)/synth_cases
+
+.PHONY: synth-cases
+synth-cases:
+	@passed=0; failed=0; \
+	for case in tests/cases/synth_*; do \
+	  name=$$(basename $$case); \
+	  dir=$(SYNTH_CASES_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  for file in $(RTL_FILES); do sed -f $$case/edit.sed $$file > $$dir/rtl/$$(basename $$file); done; \
+	  $(SYNTH_ENV) SYNTH_DIR=$$dir SYNTH_RTL="$$(ls $$dir/rtl/*.sv)" \
+	    $(GATESYN) tools/synth.tcl > $$dir/synth.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q -E -f $$case/expect $$dir/synth.log; then \
+	    echo "$$name: failed as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: exit $$status, expected failure not seen (see $$dir/synth.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Equivalence settings
 EQ_LIBERTY := $(call cell_liberty,R L SL) $(MACRO_LIBERTY)

@@ -47,6 +47,15 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# Keep both tie cells of every revision bit, the open one too, so that a
+# metal change can swap them
+set revision_cells [get_cells -hierarchical -quiet {*u_revision*u_tie_high *u_revision*u_tie_low}]
+puts "synth: [llength $revision_cells] revision tie cells"
+if {[llength $revision_cells] != 16} {
+  error "synth: expected 16 revision tie cells, found [llength $revision_cells]"
+}
+set_dont_touch $revision_cells
+
 # Read the functional constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
