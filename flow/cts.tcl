@@ -4,6 +4,7 @@ set corners {slow fast}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/clock.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
 set_routing_layers -signal $::flow::setup(signal_layers) -clock $::flow::setup(clock_layers)
@@ -377,6 +378,7 @@ foreach clock [all_clocks] {
   }
 }
 reorder_scan_chains $offsets
+keep_spare_flops
 detailed_placement
 global_connect
 

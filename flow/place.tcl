@@ -3,6 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/clock.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 set results $::env(RESULTS_DIR)
 set_routing_layers -signal $::flow::setup(signal_layers) -clock $::flow::setup(clock_layers)
 set_global_routing_layer_adjustment $::flow::setup(signal_layers) $::flow::place(layer_adjustment)
@@ -88,6 +89,9 @@ puts "place: [dict size $kept] cells kept in the lower arm"
 
 # Place once to find where the flops go
 tee -variable placement_log [list global_placement {*}$placement_options]
+
+# Fix the revision ties beside the logic that reads them
+place_revision_ties
 
 # Stitch the scan chains by location, then place again from there
 stitch_scan_chains

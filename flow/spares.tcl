@@ -329,7 +329,8 @@ proc place_revision_ties {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match $::flow::spares(revision_cells) $name]} {
-      dict lappend pairs [string range $name 0 [string last / $name]] $inst
+      regsub {u_tie_[a-z]+$} $name {} bit
+      dict lappend pairs $bit $inst
     }
   }
   if {[dict size $pairs] != $::flow::spares(revision_bits)} {
