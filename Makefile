@@ -15,7 +15,7 @@ LANES ?=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order clean
+.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order readme-picture clean
 all: synth
 
 # Tool rules: synthesis and equivalence (tools/synth.mk), layout (tools/layout.mk)
@@ -112,6 +112,10 @@ worst-paths-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The README's picture, the small drawing of the final layout that flow/image.tcl makes
+readme-picture: $(FINAL_BASE).png
+	cp -f $(FINAL_BASE)_small.png doc/images/layout.png
 
 # Pin order along the block's edges, for the integration notes: make pin-order PIN_ORDER_RUN=8
 PIN_ORDER_RUN ?=

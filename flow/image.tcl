@@ -18,3 +18,7 @@ save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {
   $::env(IMAGE_PNG)
 save_image -resolution 0.15 -display_option {Nets/Power true} -display_option {Nets/Ground true} \
   [file rootname $::env(IMAGE_PNG)]_grid.png
+
+# Draw a small picture for the README, about 800 pixels over the block's width
+save_image -resolution 0.36 -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} [file rootname $::env(IMAGE_PNG)]_small.png
