@@ -424,7 +424,9 @@ report_clock_skew
 global_route -start_incremental
 repair_timing -setup -setup_margin $::flow::cts(setup_margin)
 unset_dont_use $::flow::setup(hold_cells)
+set_macro_hold_extra $::flow::cts(macro_hold_extra)
 repair_timing -hold -hold_margin $::flow::cts(hold_margin)
+set_macro_hold_extra 0
 set_dont_use $::flow::setup(hold_cells)
 detailed_placement
 global_connect

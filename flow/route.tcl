@@ -25,7 +25,9 @@ global_route -start_incremental
 repair_design -slew_margin $::flow::route(slew_margin)
 repair_timing -setup -setup_margin $::flow::route(setup_margin)
 unset_dont_use $::flow::setup(hold_cells)
+set_macro_hold_extra $::flow::route(macro_hold_extra)
 repair_timing -hold -hold_margin $::flow::route(hold_margin)
+set_macro_hold_extra 0
 set_dont_use $::flow::setup(hold_cells)
 detailed_placement
 global_connect

@@ -141,8 +141,12 @@ namespace eval flow {
   set cts(macro_stage_delay) 35
   set cts(macro_wire_delay) 0.3
   set cts(macro_reach) 80.0
+  # Hold targets are sign-off's 8 ps, what this stage reads above sign-off for each path group and
+  # 2 ps more. On global-route estimates at FF that was up to 8 ps on register paths, ports and
+  # scan inputs, and 14 ps into the macros (run 11).
   set cts(setup_margin) 0
-  set cts(hold_margin) 5
+  set cts(hold_margin) 18
+  set cts(macro_hold_extra) 6
   # Port registers farther than the trim from their clock's mean get buffers of their own. The
   # trim reads global routes, which stray, so it stays high. At 20 ps it moved a register read
   # 27 ps late to 30 ps early at sign-off.
@@ -158,11 +162,17 @@ namespace eval flow {
   variable route
   set route(layer_adjustments) {M2 0.00 M3 0.00 M4 0.00 M5 0.00 M6 0.00 M7 0.00}
   set route(congestion_iterations) 100
+  # Hold targets as for the clock tree stage, then on extracted wires, which read up to 4 ps above
+  # sign-off on register paths, 7 ps into the macros and 9 ps between the clocks (run 11, at FF
+  # and SS). The crossing margin adds to the routed target above the constraints' 38 ps.
   set route(setup_margin) 0
-  set route(hold_margin) 5
-  set route(routed_hold_margin) 5
+  set route(hold_margin) 18
+  set route(macro_hold_extra) 6
+  set route(routed_hold_margin) 14
+  set route(routed_macro_hold_extra) 3
+  set route(hold_uncertainty) 8
   set route(crossing_hold_uncertainty) 38
-  set route(crossing_hold_margin) 10
+  set route(crossing_hold_margin) 6
   set route(bottom_layer) M2
   set route(top_layer) M7
   set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -60,3 +60,21 @@ foreach {layer resistance} $::flow::setup(top_layer_rc) {
   set_layer_rc -layer $layer -resistance $resistance
 }
 set_dont_use $::flow::setup(dont_use)
+
+# Raise or restore the hold uncertainty at the macros' clock pins, for a repair's extra hold target
+# The constraints give every clock pin the same uncertainty, and repair has one margin for all.
+proc set_macro_hold_extra {extra} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $::flow::cts(macro_clock_pins) {
+      if {[$inst findITerm $name] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/$name]
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {$::flow::route(hold_uncertainty) + $extra}] $pins
+  puts "hold: [llength $pins] macro clock pins at [expr {$::flow::route(hold_uncertainty) + $extra}] ps"
+}
