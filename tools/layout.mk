@@ -123,7 +123,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 
 # Final database, DEF, stream, picture and power feed points
 final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png \
-  $(FINAL_DIR)/power_sources.toml
+  $(FINAL_DIR)/power_sources.toml $(FINAL_DIR)/shift_hold.rpt
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
 	$(call run_stage,$(DESIGN),flow/final.tcl,INPUT_DB=$(ROUTE_DIR)/route.odb)
@@ -134,6 +134,15 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/gds.sha256
 	  -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd out=$@ -r flow/stream.py > $(@D)/stream.log 2>&1 \
 	  || { tail -n 20 $(@D)/stream.log; exit 1; }
 	@tail -n 1 $(@D)/stream.log
+
+# Scan shift timing on the final layout, in a session of its own, since one session holds one mode
+SHIFT_HOLD_INPUTS := $(FINAL_DIR)/$(DESIGN).odb $(SDC_SHIFT) flow/shift_hold.tcl $(FLOW_COMMON)
+
+$(FINAL_DIR)/shift.sha256: $(SHIFT_HOLD_INPUTS) FORCE
+	$(call content_stamp,$(SHIFT_HOLD_INPUTS),$(LAYOUT_OPTIONS))
+
+$(FINAL_DIR)/shift_hold.rpt: $(FINAL_DIR)/shift.sha256
+	$(call run_stage,shift_hold,flow/shift_hold.tcl,INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SDC_FILE=$(SDC_SHIFT))
 
 $(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/sources.sha256
 	$(LAYOUT_ENV) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb POWER_SOURCES=$@ \
