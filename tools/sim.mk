@@ -71,9 +71,10 @@ scan-shift-cases: $(SCAN_SHIFT_DIR)/cells.v
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Bench runs on a netlist, in four states: the gather latency of each bank and the throughput
+# Bench runs on a netlist, in four states: the gather latency of each bank, the throughput and the
+# registers, the identifier with its release byte among them
 NETLIST_BENCH_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
-NETLIST_BENCH_RUNS ?= gather_latency workload
+NETLIST_BENCH_RUNS ?= gather_latency workload registers
 NETLIST_BENCH_DIR := $(SIM_DIR)/netlist_bench
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
