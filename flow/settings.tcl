@@ -85,6 +85,8 @@ namespace eval flow {
   set spares(clock) clk
   set spares(macro_keepout) 3.0
   set spares(edge_keepout) 6.0
+  # Farthest that a functional register may lie from the nearest cluster's centre
+  set spares(register_reach) 25.0
   set spares(revision_cells) {*u_revision*u_tie_*}
   set spares(revision_bits) 8
   set spares(revision_reach) 20.0

@@ -3,6 +3,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 source $root/flow/scan.tcl
+source $root/scripts/spare_cells.tcl
 set platform $::env(PLATFORM_DIR)
 
 # Read the layout
@@ -726,6 +727,452 @@ if {!$stitched} {
   }
 }
 verdict scan $problems
+
+# Check the spare cells against the mix, and every free spare's place, ties, loads, clock and enable
+
+# Return the input port behind a net through buffers and inverters only, or nothing
+proc buffered_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Return what a net reaches through buffers and inverters other than scan inputs and scan outputs
+proc stray_loads {net {depth 0}} {
+  if {$depth > 64} {
+    return [list "a buffer chain deeper than 64"]
+  }
+  set stray {}
+  foreach bterm [$net getBTerms] {
+    if {!([regexp {^(.*)\[\d+\]$} [$bterm getName] -> base] && $base eq $::flow::scan(output))} {
+      lappend stray "port [$bterm getName]"
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    set inputs 0
+    set outputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal]} {
+        incr inputs
+      } elseif {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend outputs [$other getNet]
+      }
+    }
+    if {$inputs == 1 && [llength $outputs] == 1} {
+      lappend stray {*}[stray_loads [lindex $outputs 0] [expr {$depth + 1}]]
+    } else {
+      lappend stray "[$inst getName]/$pin"
+    }
+  }
+  return $stray
+}
+
+set problems {}
+set mix [spare_mix]
+set clusters $::flow::spares(clusters)
+set tie_master $::flow::spares(tie)_ASAP7_75t_$::flow::spares(vt)
+set spare_set [spare_cells $block]
+set fixed {FIRM FIXED LOCKED}
+
+# Count the spares by type and look for gaps in each cluster
+set counts {}
+dict for {type item} $mix {
+  dict set counts $type 0
+}
+dict for {name record} $spare_set {
+  lassign $record cluster type number inst
+  set master [[$inst getMaster] getName]
+  if {$type eq "tielo" && $number == 0 && $cluster >= 0 && $cluster < $clusters} {
+    if {$master ne $tie_master} {
+      lappend problems "$name is $master, not $tie_master"
+    }
+    continue
+  }
+  if {![dict exists $mix $type] || $cluster < 0 || $cluster >= $clusters
+      || $number >= [lindex [dict get $mix $type] 1]} {
+    lappend problems "$name is no cell of the mix in $clusters clusters"
+    continue
+  }
+  dict incr counts $type
+  if {$master ne [lindex [dict get $mix $type] 0]} {
+    lappend problems "$name is $master, not [lindex [dict get $mix $type] 0]"
+  }
+}
+set summary {}
+set total 0
+set expected_total 0
+dict for {type item} $mix {
+  lassign $item master count
+  set expected [expr {$count * $clusters}]
+  if {[dict get $counts $type] != $expected} {
+    lappend problems "$type: [dict get $counts $type] spares, $expected expected"
+  }
+  lappend summary "$type [dict get $counts $type]"
+  incr total [dict get $counts $type]
+  incr expected_total $expected
+}
+set present {}
+dict for {name record} $spare_set {
+  dict set present [lindex $record 0] 1
+}
+dict unset present -1
+puts "spares: [dict size $present] clusters, $total spares ($expected_total expected): [join $summary {, }]"
+for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+  set prefix [cluster_name $cluster]
+  dict for {type item} $mix {
+    for {set number 0} {$number < [lindex $item 1]} {incr number} {
+      if {![dict exists $spare_set ${prefix}_${type}_$number]} {
+        lappend problems "${prefix}_${type}_$number is missing"
+      }
+    }
+  }
+  if {![dict exists $spare_set ${prefix}_tielo_0]} {
+    lappend problems "${prefix}_tielo_0 is missing"
+  }
+}
+
+# Read the used spares
+set used {}
+set used_path [file join [file dirname [file dirname [file normalize [info script]]]] eco used_spares.txt]
+if {![file readable $used_path]} {
+  lappend problems "no used spares list $used_path"
+} else {
+  foreach name [read_used_spares $used_path] {
+    if {[dict exists $used $name]} {
+      lappend problems "used spare $name is listed twice"
+    } elseif {![dict exists $spare_set $name]} {
+      if {[$block findInst $name] eq "NULL"} {
+        lappend problems "used spare $name is not in the design"
+      } else {
+        lappend problems "used spare $name is no spare cell"
+      }
+    }
+    dict set used $name 1
+  }
+}
+set used_count 0
+dict for {name flag} $used {
+  if {[dict exists $spare_set $name]} {
+    incr used_count
+  }
+}
+
+# Gather the free spares and the tie cell of each cluster
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set members {}
+set free {}
+dict for {type item} $mix {
+  dict set free $type 0
+}
+dict for {name record} $spare_set {
+  lassign $record cluster type number inst
+  if {$type eq "tielo" && $number == 0} {
+    set limit 1
+  } elseif {[dict exists $mix $type]} {
+    set limit [lindex [dict get $mix $type] 1]
+  } else {
+    set limit 0
+  }
+  if {$cluster < 0 || $cluster >= $clusters || $number >= $limit || [dict exists $used $name]} {
+    continue
+  }
+  dict lappend members $cluster $inst
+  if {$type ne "tielo"} {
+    dict incr free $type
+  }
+}
+set summary {}
+dict for {type count} $free {
+  lappend summary "$type $count"
+}
+puts "spares: $used_count used, free [join $summary {, }]"
+
+# Check the free spares cluster by cluster
+# A cluster may span no more than its cells' width put end to end, on adjacent rows.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cluster_width [[[ord::get_db] findMaster $tie_master] getWidth]
+dict for {type item} $mix {
+  lassign $item master count
+  incr cluster_width [expr {$count * [[[ord::get_db] findMaster $master] getWidth]}]
+}
+foreach cluster [lsort -integer [dict keys $members]] {
+  set prefix [cluster_name $cluster]
+  set cells [dict get $members $cluster]
+  set tie [$block findInst ${prefix}_tielo_0]
+  set tie_net NULL
+  if {$tie ne "NULL"} {
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie_net [$iterm getNet]
+      }
+    }
+  }
+  if {$tie_net eq "NULL"} {
+    lappend problems "$prefix has no tie net"
+    set tie_name "no net"
+  } else {
+    set tie_name [$tie_net getName]
+  }
+
+  # Check place and orientation
+  set lines {}
+  set lefts {}
+  set rights {}
+  foreach inst $cells {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni $fixed} {
+      lappend problems "$name is [$inst getPlacementStatus], not FIXED"
+    }
+    if {![dict exists $row_orients [$box yMin]]} {
+      lappend problems "$name at ([um [$box xMin]], [um [$box yMin]]) is off the rows"
+    } elseif {[$inst getOrient] ne [dict get $row_orients [$box yMin]]} {
+      lappend problems "$name is [$inst getOrient] in a row of [dict get $row_orients [$box yMin]]"
+    }
+    dict lappend lines [$box yMin] $inst
+    lappend lefts [$box xMin]
+    lappend rights [$box xMax]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$rights] - [tcl::mathfunc::min {*}$lefts]}]
+  set bottoms [lsort -integer [dict keys $lines]]
+  set adjacent [expr {[llength $bottoms] <= $::flow::spares(rows)}]
+  foreach lower [lrange $bottoms 0 end-1] upper [lrange $bottoms 1 end] {
+    if {$upper - $lower != $row_height} {
+      set adjacent 0
+    }
+  }
+  if {!$adjacent} {
+    set fewest [lindex $bottoms 0]
+    foreach bottom $bottoms {
+      if {[llength [dict get $lines $bottom]] < [llength [dict get $lines $fewest]]} {
+        set fewest $bottom
+      }
+    }
+    set heights {}
+    foreach bottom $bottoms {
+      lappend heights [um $bottom]
+    }
+    lappend problems [format "%s lies on rows at y %s um, not on %d adjacent rows, %s on the row with fewest cells" \
+      $prefix [join $heights {, }] $::flow::spares(rows) [[lindex [dict get $lines $fewest] 0] getName]]
+  }
+  if {$spread > $cluster_width} {
+    set middles {}
+    foreach inst $cells {
+      lappend middles [lindex [box_centre $inst] 0]
+    }
+    set middle [lindex [lsort -real $middles] [expr {[llength $middles] / 2}]]
+    set outlier [lindex $cells 0]
+    foreach inst $cells x $middles {
+      if {abs($x - $middle) > abs([lindex [box_centre $outlier] 0] - $middle)} {
+        set outlier $inst
+      }
+    }
+    lappend problems "$prefix spans [um $spread] um, over its cells' [um $cluster_width] um end to end, [$outlier getName] farthest out"
+  }
+
+  # Check the pins of each free spare
+  set free_cells {}
+  foreach inst $cells {
+    if {$inst eq $tie} {
+      continue
+    }
+    dict set free_cells $inst 1
+    set name [$inst getName]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      set d_net [[$inst findITerm D] getNet]
+      if {$d_net ne $tie_net} {
+        lappend problems "$name/D is on [expr {$d_net eq "NULL" ? "no net" : "net [$d_net getName]"}], not on its tie net $tie_name"
+      }
+      if {[buffered_port [[$inst findITerm CLK] getNet]] ne $::flow::spares(clock)} {
+        lappend problems "$name/CLK does not come from $::flow::spares(clock) through buffers and inverters"
+      }
+      if {[buffered_port [[$inst findITerm SE] getNet]] ne $::flow::scan(enable)} {
+        lappend problems "$name/SE does not come from $::flow::scan(enable) through buffers and inverters"
+      }
+      set qn_net [[$inst findITerm QN] getNet]
+      if {$qn_net ne "NULL"} {
+        foreach load [stray_loads $qn_net] {
+          lappend problems "$name/QN reaches $load, not only scan inputs and $::flow::scan(output)"
+        }
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne $tie_net} {
+        lappend problems "$name/$pin is on [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}], not on its tie net $tie_name"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {$load ne $iterm} {
+            lappend problems "$name/$pin is read by [[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lappend problems "$name/$pin is read by port [$bterm getName]"
+        }
+      }
+    }
+  }
+
+  # Check that the tie net holds the tie cell and spare inputs only
+  # A used spare may keep an input on its own cluster's tie net, as when the change ties it low.
+  if {$tie_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$tie_net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$inst eq $tie} {
+      continue
+    }
+    if {[dict exists $used [$inst getName]] && [$iterm isInputSignal]
+        && [lindex [dict get $spare_set [$inst getName]] 0] == $cluster} {
+      continue
+    }
+    if {![dict exists $free_cells $inst] || ![$iterm isInputSignal]
+        || ([$inst findITerm CLK] ne "NULL" && $pin ne "D")} {
+      lappend problems "tie net $tie_name of $prefix reaches [$inst getName]/$pin"
+    }
+  }
+  foreach bterm [$tie_net getBTerms] {
+    lappend problems "tie net $tie_name of $prefix reaches port [$bterm getName]"
+  }
+}
+
+# Find the functional register farthest from the nearest cluster's centre
+set centres [cluster_centres $spare_set]
+set farthest ""
+set worst -1
+set registers 0
+foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]
+      || ![regexp {^(\w+)_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> cell] || $cell ni $::flow::scan(flops)} {
+    continue
+  }
+  incr registers
+  lassign [box_centre $inst] x y
+  set best ""
+  dict for {cluster centre} $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $cluster
+    }
+  }
+  if {$best ne "" && $best > $worst} {
+    set worst $best
+    set farthest [list [$inst getName] $x $y $nearest]
+  }
+}
+set limit $::flow::spares(register_reach)
+if {$registers == 0 || [dict size $centres] == 0} {
+  lappend problems "$registers functional registers and [dict size $centres] clusters, nothing to measure"
+} else {
+  lassign $farthest name x y nearest
+  puts [format "spares: %d functional registers, the farthest %s at (%s, %s) is %.1f um from the centre of %s, limit %.1f um" \
+    $registers $name [um $x] [um $y] [expr {$worst / $dbu}] [cluster_name $nearest] $limit]
+  if {$worst / $dbu > $limit} {
+    lappend problems [format "register %s is %.1f um from the nearest cluster centre, over %.1f um" $name [expr {$worst / $dbu}] $limit]
+  }
+}
+verdict spares $problems
+
+# Check the revision tie pairs and read the byte that they spell
+set problems {}
+set pairs [revision_pairs $block]
+set bits $::flow::spares(revision_bits)
+if {[dict size $pairs] == 0} {
+  puts "revision: no cells match $::flow::spares(revision_cells)"
+  lappend problems "no revision tie pairs, $bits expected"
+} elseif {[dict size $pairs] != $bits} {
+  lappend problems "[dict size $pairs] revision bits, $bits expected"
+}
+set value 0
+set seen_bits {}
+set read_bits {}
+dict for {hierarchy insts} $pairs {
+  set bit [revision_bit $hierarchy]
+  if {$bit < 0 || $bit >= $bits} {
+    lappend problems "$hierarchy carries no bit number from 0 to [expr {$bits - 1}]"
+    continue
+  }
+  if {[dict exists $seen_bits $bit]} {
+    lappend problems "bit $bit has two pairs"
+    continue
+  }
+  dict set seen_bits $bit 1
+  set masters {}
+  foreach inst $insts {
+    lappend masters [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
+  }
+  if {[lsort $masters] ne {TIEHIx1 TIELOx1}} {
+    lappend problems "bit $bit holds [join [lsort $masters] { and }], not TIEHIx1 and TIELOx1"
+    continue
+  }
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] ni $fixed} {
+      lappend problems "[$inst getName] is [$inst getPlacementStatus], not FIXED"
+    }
+  }
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts] left right
+  set left_box [$left getBBox]
+  set right_box [$right getBBox]
+  if {[$left_box yMin] != [$right_box yMin]} {
+    lappend problems "the tie cells of bit $bit are in different rows, at y [um [$left_box yMin]] and [um [$right_box yMin]] um"
+  } elseif {[$left_box xMax] != [$right_box xMin]} {
+    lappend problems "the tie cells of bit $bit do not abut, [um [expr {[$right_box xMin] - [$left_box xMax]}]] um apart"
+  }
+  set drivers {}
+  foreach inst $insts {
+    if {[output_loads $inst] > 0} {
+      lappend drivers $inst
+    }
+  }
+  if {[llength $drivers] != 1} {
+    lappend problems "[llength $drivers] tie cells of bit $bit drive loads, exactly one expected"
+    continue
+  }
+  set high [string match TIEHI* [[[lindex $drivers 0] getMaster] getName]]
+  dict set read_bits $bit $high
+  set value [expr {$value | ($high << $bit)}]
+}
+if {[dict size $read_bits] == $bits} {
+  puts [format "revision: %d pairs, byte 0x%02X" $bits $value]
+} elseif {[dict size $pairs] > 0} {
+  puts "revision: [dict size $read_bits] of $bits bits read"
+}
+verdict revision $problems
 
 # Check the SLVT share of the standard cells
 set problems {}
