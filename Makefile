@@ -15,7 +15,8 @@ LANES ?=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order readme-picture clean
+.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order \
+  readme-picture spares spare-nearest clean
 all: synth
 
 # Tool rules: synthesis and equivalence (tools/synth.mk), layout (tools/layout.mk)
@@ -126,6 +127,20 @@ pin-order:
 	  PIN_ORDER_RUN="run $(PIN_ORDER_RUN)" $(OPENROAD) -no_init -no_splash -exit scripts/pin_order.tcl > $(BUILD_DIR)/pin_order.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/pin_order.log; exit 1; }
 	@tail -n 1 $(BUILD_DIR)/pin_order.log
+
+# Spare cells by type, arm and cluster, with the revision pairs: make spares SPARES_DEF=layout.def
+# The nearest free spares of a type: make spare-nearest SPARE_TYPE=nand2 SPARE_AT="120 40"
+# or SPARE_NEAR=instance
+SPARES_DEF ?= $(FINAL_BASE).def
+SPARES_RUN = PLATFORM_DIR=$(PLATFORM_DIR) SPARES_DEF=$(SPARES_DEF) \
+  $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/spares.tcl
+
+spares:
+	@SPARE_TYPE= SPARE_AT= SPARE_NEAR= $(SPARES_RUN)
+
+spare-nearest:
+	@test -n "$(SPARE_TYPE)" || { echo "spare-nearest: give SPARE_TYPE=type with SPARE_AT=\"x y\" or SPARE_NEAR=instance" >&2; exit 1; }
+	@SPARE_TYPE='$(SPARE_TYPE)' SPARE_AT='$(SPARE_AT)' SPARE_NEAR='$(value SPARE_NEAR)' $(SPARES_RUN)
 
 clean:
 	rm -rf $(BUILD_DIR)
