@@ -148,3 +148,73 @@ notch edge   ``tri_*``                                   M4, M6
 Every pin keeps 0.6 um clear of the supply straps on its own layer (M6 on
 the left and notch edges, M5 and M7 on the bottom edge), because a pin
 beside a strap can only be left along the strap.
+
+Spare cells
+-----------
+
+The block carries spare cells in its base layers so that a later release
+can change its function in the metal and via layers alone. They stand in
+61 clusters on a regular pattern of 11 columns and 7 lines over the box,
+about 24.7 um apart, with the points in the notch left out. Each cluster
+is placed, fixed, at the free place nearest its point (within 12 um),
+before global placement, clear of the macros and 3 um around them, the
+outer and notch edges by 6 um, the wire strips beside the lower banks and
+the inner corner. A cluster holds the cells below on two adjacent rows,
+with a tie-low cell that holds every logic input low. Outputs are left
+open, and the gates and the tie cell are dont_touch.
+
+=========== ========================= ===== ==========================================
+Type        Cell (RVT)                Count Use
+=========== ========================= ===== ==========================================
+``nand2``   ``NAND2x1``               2     any two-input function with the inverters
+``nor2``    ``NOR2x1``                2     the same, for active-low terms
+``inv``     ``INVx2``                 3     polarity, and the select of a multiplexer
+``aoi21``   ``AOI21x1``               1     an and-or term in one stage
+``oai21``   ``OAI21x1``               1     its dual
+``ao22``    ``AO22x1``                1     a two-input multiplexer with an inverter
+``xor2``    ``XOR2x2``                1     a compare or a parity bit
+``buf``     ``BUFx8``                 1     a strong driver for a long or loaded net
+``sdfh``    ``SDFHx1``                2     a register, as the functional logic uses
+``tielo``   ``TIELOx1``               1     holds the cluster's inputs
+=========== ========================= ===== ==========================================
+
+The kit's libraries hold no multiplexer cell, so the AO22 and an inverter
+make one. The mix follows the cells that synthesis uses most (NAND2x1,
+NOR2x1 and INVx2 at RVT), and two flops per cluster allow a small state
+machine or a pipeline stage. A cluster takes 2.0 um2, and the 61 clusters
+take 122 um2, 1.1% of the 10,653 um2 of cells of release 1.0.
+
+The spare flops are clocked by ``clk``, join the clock tree like every
+other register and are stitched into the scan chains, with their data
+input tied low and the scan enable on ``scan_en``. A spare flop that a
+later change uses then keeps its clock and its place in a chain, and only
+its data input and output are rewired. The clock tree builder stops on a
+flop that it may not change, so the spare flops become dont_touch only
+once the trees are built and the chains reordered. The other choice, tied
+clock pins, would leave unclocked registers that the flow's constraint gate
+refuses and that the scan stitching and the scan checks would need to skip
+by name. No spare is on the core clock's gated branches, so none depends on
+a unit's clock enable.
+
+``eco/used_spares.txt`` lists the spares that a later change has used. It
+is empty in release 1.1. ``make check-floorplan`` counts the spares by
+type, checks every cluster for the full mix, and checks that every spare
+not in the list is fixed in its cluster, tied to its cluster's tie cell,
+unread (a flop read only by the scan chain), and, for a flop, clocked and
+on the scan enable. It also reports the farthest functional register from
+a cluster. ``make spares`` lists the spares by type and arm, and
+``make spare-nearest SPARE_TYPE=nand2 SPARE_AT="120 40"`` (or
+``SPARE_NEAR=instance``) gives the nearest free spares of a type.
+
+Revision ties
+-------------
+
+The low byte of the ``ID`` register comes from eight pairs of tie cells
+(``u_registers.u_revision.g_bit[i].u_tie_high`` and ``u_tie_low``), one
+pair per bit, of which one cell drives the bit and the other stays open.
+After the first global placement each pair is placed and fixed side by side,
+the tie-high cell on the left, at the free place nearest the logic that
+reads the bit. To change the release number, move the bit's connection
+from one cell of its pair to the other, a change of one short wire in metal.
+``make check-floorplan`` checks the pairs and prints the byte that they
+give, and ``make spares`` lists them.
