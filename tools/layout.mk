@@ -174,8 +174,9 @@ $(CTS_DIR)/cts.def: $(CTS_DIR)/cts.odb
 $(ROUTE_DIR)/route.def: $(ROUTE_DIR)/route.odb
 $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/$(DESIGN).odb
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, with the bad cases four at a time
 CHECK_DEF ?= $(PLACE_DIR)/place.def
+CASE_JOBS ?= 4
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF)
 
 check-floorplan: $(CHECK_DEF)
@@ -183,13 +184,21 @@ check-floorplan: $(CHECK_DEF)
 
 # Each bad case edits the placed design and must fail with its own message
 check-floorplan-cases: $(CHECK_DEF)
-	@passed=0; failed=0; \
-	for case in tests/cases/floorplan_*; do \
+	@cases="$$(ls -d tests/cases/floorplan_*)"; \
+	for case in $$cases; do \
 	  name=$$(basename $$case); \
-	  $(CHECK_ENV) CHECK_EDIT=$$case/edit.tcl $(OPENROAD) -no_init -no_splash -exit \
-	    scripts/check_floorplan.tcl > $(BUILD_DIR)/$$name.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q -E -f $$case/expect $(BUILD_DIR)/$$name.log; then \
+	  rm -f $(BUILD_DIR)/$$name.status; \
+	  while [ $$(jobs -r | wc -l) -ge $(CASE_JOBS) ]; do sleep 1; done; \
+	  { $(CHECK_ENV) CHECK_EDIT=$$case/edit.tcl $(OPENROAD) -no_init -no_splash -exit \
+	      scripts/check_floorplan.tcl > $(BUILD_DIR)/$$name.log 2>&1; \
+	    echo $$? > $(BUILD_DIR)/$$name.status; } & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for case in $$cases; do \
+	  name=$$(basename $$case); \
+	  status=$$(cat $(BUILD_DIR)/$$name.status 2> /dev/null || echo none); \
+	  if [ "$$status" != 0 ] && [ "$$status" != none ] && grep -q -E -f $$case/expect $(BUILD_DIR)/$$name.log; then \
 	    echo "$$name: failed as expected"; passed=$$((passed + 1)); \
 	  else \
 	    echo "$$name: exit $$status, expected failure not seen (see $(BUILD_DIR)/$$name.log)"; failed=$$((failed + 1)); \
