@@ -143,11 +143,12 @@ namespace eval flow {
   set cts(macro_stage_delay) 35
   set cts(macro_wire_delay) 0.3
   set cts(macro_reach) 80.0
-  # Hold targets are sign-off's 8 ps, what this stage reads above sign-off for each path group and
+  # Hold targets are sign-off's 8 ps, what the stage reads above sign-off for each path group and
   # 2 ps more. On global-route estimates at FF that was up to 8 ps on register paths, ports and
-  # scan inputs, and 14 ps into the macros (run 11).
+  # scan inputs, and 14 ps into the macros (run 11). This stage aims lower, since the route stage
+  # repairs again: at 18 ps it padded endpoints whose setup the later repairs needed (run 12).
   set cts(setup_margin) 0
-  set cts(hold_margin) 18
+  set cts(hold_margin) 8
   set cts(macro_hold_extra) 6
   # Port registers farther than the trim from their clock's mean get buffers of their own. The
   # trim reads global routes, which stray, so it stays high. At 20 ps it moved a register read
