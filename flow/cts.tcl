@@ -130,17 +130,122 @@ proc pick_tree_net {candidates x y target offset} {
   return $best
 }
 
-# Place a new clock buffer on the spot of the tree buffer that drives its input net
-proc place_beside_driver {buffer net} {
+# Place a new clock buffer beside the tree buffer that drives its input net
+# The k-th buffer on one driver goes cts(spread_rows) rows above it, the next as far below, then
+# twice as far, and so on. Packed into the driver's rows, six macro buffers and their driver drew
+# their current from two rail pairs at one spot, the worst drop of run 15.
+proc place_beside_driver {buffer net slot} {
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set rows [expr {$::flow::cts(spread_rows) * (($slot + 1) / 2) * ($slot % 2 ? 1 : -1)}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      $buffer setLocation $x $y
+      $buffer setLocation $x [expr {$y + $rows * $row_height}]
       $buffer setPlacementStatus PLACED
       return
     }
   }
   fail "clock net [$net getName] has no driving cell"
+}
+
+# Return the x span of a row over which both supplies' M5 straps cross its rails, or an empty list
+proc fed_span {row straps} {
+  set box [$row getBBox]
+  set span {}
+  foreach net_name {VDD VSS} {
+    set low ""
+    set high ""
+    foreach strap [dict get $straps $net_name] {
+      lassign $strap x y_low y_high
+      if {$x < [$box xMin] || $x > [$box xMax] || $y_low > [$box yMin] || $y_high < [$box yMax]} {
+        continue
+      }
+      if {$low eq "" || $x < $low} {
+        set low $x
+      }
+      if {$high eq "" || $x > $high} {
+        set high $x
+      }
+    }
+    if {$low eq ""} {
+      return {}
+    }
+    lappend span $low $high
+  }
+  lassign $span vdd_low vdd_high vss_low vss_high
+  return [list [expr {max($vdd_low, $vss_low)}] [expr {min($vdd_high, $vss_high)}]]
+}
+
+# Move every clock cell that stands on a rail's end beyond the last strap back over the straps
+# The rails beside a macro end up to a strap pitch past the last strap that feeds them, and are fed
+# there from one side only. A cell within a quarter pitch (cts(fed_reach)) of that strap sees no
+# more resistance than one midway between two straps. Clock cells switch twice a cycle and drive
+# the largest loads: in run 15 a tree buffer and six macro buffers stood 1.4 to 3.7 um beyond the
+# last strap beside bank 13, and gave the block's worst drop on both supplies, 3.3% on VSS.
+proc keep_clock_cells_fed {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::flow::cts(fed_reach) * $dbu)}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    dict set straps $net_name {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          dict lappend straps $net_name [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set spans {}
+  foreach row [$block getRows] {
+    set span [fed_span $row $straps]
+    if {$span ne ""} {
+      set box [$row getBBox]
+      lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$span]
+    }
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set moved 0
+    set clock_cells 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set drives_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set drives_clock 1
+        }
+      }
+      if {!$drives_clock} {
+        continue
+      }
+      incr clock_cells
+      set box [$inst getBBox]
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach span $spans {
+        lassign $span x_low y_low x_high y_high fed_low fed_high
+        if {[$box yMin] < $y_low || [$box yMin] >= $y_high || $center < $x_low || $center > $x_high} {
+          continue
+        }
+        if {$center < $fed_low - $reach || $center > $fed_high + $reach} {
+          set target [expr {min(max($center, $fed_low), $fed_high) - [$box getDX] / 2}]
+          set target [expr {$x_low + (($target - $x_low) / $site_width) * $site_width}]
+          $inst setLocation $target [$box yMin]
+          incr moved
+        }
+        break
+      }
+    }
+    puts "clock: round $round, $moved of $clock_cells clock cells moved back over the straps"
+    if {$moved == 0} {
+      return
+    }
+    detailed_placement
+  }
+  fail "clock cells still stand beyond $::flow::cts(fed_reach) um of the last strap after three rounds"
 }
 
 # Return the mean clock arrival at the registers that feed a macro's data inputs, in ps
@@ -179,6 +284,7 @@ proc attach_macro_clocks {detached corner} {
   set offset $::flow::cts(macro_stage_delay)
   set index 0
   set drivers {}
+  set slots {}
   dict for {name pins} $detached {
     set inst [$block findInst $name]
     set root [$block findNet [lindex $pins 0 1]]
@@ -198,8 +304,10 @@ proc attach_macro_clocks {detached corner} {
     foreach pin $pins {
       [$inst findITerm [lindex $pin 0]] connect $net
     }
-    place_beside_driver $driver $source
-    lappend drivers [list $driver $inst [lindex $pins 0 0] $root $x $y $guess]
+    dict incr slots $source
+    set slot [dict get $slots $source]
+    place_beside_driver $driver $source $slot
+    lappend drivers [list $driver $inst [lindex $pins 0 0] $root $x $y $guess $slot]
     incr index
   }
   detailed_placement
@@ -207,14 +315,15 @@ proc attach_macro_clocks {detached corner} {
 
   # Correct each macro's stage offset by what the timer reads, then pick again
   foreach item $drivers {
-    lassign $item driver inst pin root x y guess
+    lassign $item driver inst pin root x y guess slot
     set error [expr {[rise_arrival [get_pins [$inst getName]/$pin] $corner] - $guess}]
     lassign [pick_tree_net $candidates($root) $x $y $targets($inst) [expr {$offset + $error}]] source guess
     set input [$driver findITerm A]
     if {[$input getNet] ne $source} {
       $input disconnect
       $input connect $source
-      place_beside_driver $driver $source
+      dict incr slots $source
+      place_beside_driver $driver $source [dict get $slots $source]
     }
   }
   detailed_placement
@@ -368,6 +477,8 @@ route_estimate
 balance_trees slow
 attach_macro_clocks $detached slow
 trim_port_registers slow
+keep_clock_cells_fed
+route_estimate
 check_port_registers
 set offsets {}
 foreach clock [all_clocks] {

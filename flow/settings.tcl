@@ -143,6 +143,10 @@ namespace eval flow {
   set cts(macro_stage_delay) 35
   set cts(macro_wire_delay) 0.3
   set cts(macro_reach) 80.0
+  # Macro buffers on one tree buffer stand this many rows apart, and every clock cell stays within a
+  # quarter of the M5 strap pitch (5.4 um) of the last strap that crosses its row
+  set cts(spread_rows) 2
+  set cts(fed_reach) 1.35
   # Hold targets are sign-off's 8 ps, what the stage reads above sign-off for each path group and
   # 2 ps more. On global-route estimates at FF that was up to 8 ps on register paths, ports and
   # scan inputs, and 14 ps into the macros (run 11). This stage aims lower, since the route stage
