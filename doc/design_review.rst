@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again, for the cases marked *second review*,
 from the plan and the requirements alone. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run
-or flow run that covers it. Bench runs are named by their plusargs.
+or flow run that covers it. Bench runs are named by their plusargs. Rows marked
+*Release 1.1* are the cases of the work that made the block ready for a
+change in metal alone, each with the test or run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +106,54 @@ or flow run that covers it. Bench runs are named by their plusargs.
        hold by up to 2.2 ps at FF in run 4. The route stage now repairs
        these paths with 10 ps more hold margin, and every path meets hold
        at FF by 3.2 ps or more in run 11
+   * - *Release 1.1.* A spare flop with a tied clock is an
+       unclocked register: the scan stitching stops on it, and the scan
+       checks' counts and the constraint gate would have to skip it by name.
+     - medium
+     - The spare flops are clocked by ``clk`` from the tree like every other
+       register and stitched into the chains, with the data input tied low
+       and the scan enable on ``scan_en``; they become dont_touch only once
+       the trees are built and the chains reordered. A used spare keeps its
+       clock and its place in a chain.
+     - ``make scan-shift`` on the final netlist of run 17 (every chain
+       flushes with the 122 spare flops in it), the floorplan check's
+       ``spares`` item (every free spare flop clocked and on the scan
+       enable), and sign-off's clocks and structure checks in run 17
+   * - *Release 1.1.* Tied clock pins would leave registers that the
+       flow's constraint gate refuses as unclocked.
+     - medium
+     - No spare clock pin is tied (see above), so the gate needs no
+       exception and none was added; no sign-off entry names the spares.
+     - the constraint gate of every layout stage in run 17 (no unclocked
+       register), and sign-off's sdc and clocks checks in run 17
+   * - *Release 1.1.* A metal change needs a count of the spares that
+       it may still use, and a free spare that logic drives or reads, or one
+       that has moved or gone, would go unnoticed.
+     - medium
+     - ``eco/used_spares.txt`` lists the spares that a change has used
+       (empty in release 1.1). ``make check-floorplan`` counts the spares by
+       type against the mix, less that list, and checks that each free one
+       is fixed in its cluster, tied to its cluster's tie cell and unread.
+     - ``make check-floorplan`` on the final layout of run 17 (12 of 12
+       items), and its bad cases ``floorplan_spare_driven``,
+       ``floorplan_spare_missing``, ``floorplan_spare_moved`` and
+       ``floorplan_spare_read``, each failing, in CI
+   * - *Release 1.1.* One hold target for every stage left 3.2 ps at
+       FF in sign-off (run 11), where the flow's estimates differ from
+       sign-off's by path group, and scan shift hold was not timed by the
+       layout flow.
+     - high
+     - Each repair aims at 8 ps plus the largest difference measured on
+       run 11 for its path group and stage (registers, macro inputs, the
+       clock crossing). The final stage times scan shift hold on its own
+       constraints (``shift_hold.rpt``).
+     - sign-off timing of run 17: hold at FF and SS in both modes of at
+       least 8 ps, and the final stage's scan shift hold
+   * - *Release 1.1.* The kit's libraries hold no multiplexer cell,
+       so a spare set without one could not build a two-input choice in one
+       cluster.
+     - low
+     - Each cluster has an ``AO22x1`` and three inverters, which make a
+       two-input multiplexer with its select inverted by a spare inverter.
+     - the floorplan check's mix per cluster on the final layout of run
+       17

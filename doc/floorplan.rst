@@ -11,7 +11,7 @@ Macros
 ------
 
 The four connectivity macros (``fakeram_256x128``) stand in the upper left
-of the left arm as two mirrored pairs. In run 11, macros 0 and 1
+of the left arm as two mirrored pairs. In run 17, macros 0 and 1
 face one channel, at x = 16.7 to 32.9 um, and macros 2 and 3 the next, at
 x = 66.9 to 83.3 um, so that the decoder's reads and the fill's writes reach
 every macro's pins from a channel.
@@ -19,7 +19,7 @@ every macro's pins from a channel.
 The sixteen position banks (``fakeregfile_128x64``) are placed so that each
 lies close to the inner corner, where the return crossbar's second stage
 sits. Banks 0 to 7 stand in the lower arm under the notch, in two rows that
-leave a strip below the notch (6.1 um in run 11) for the wires that
+leave a strip below the notch (6.1 um in run 17) for the wires that
 turn at the inner corner. Banks 8 to 15 stand in a column of mirrored pairs
 in the left arm, right of the connectivity macros. Every bank's pin edge
 faces a channel shared with its mirrored neighbour. The macros' pins are
@@ -30,8 +30,8 @@ keeps the router's vias off the macro's own supply bars.
 The table gives each bank's lower left corner and orientation, the
 Manhattan distance from the middle of its pin edge to the inner corner, and
 its gather latency from the lane request to the output register. The
-corners are those of the final layout of run 11, which places every macro
-where runs 7 to 10 placed it. The latencies were measured in run 11 by the
+corners are those of the final layout of run 17, which places every macro
+where runs 7 to 11 placed it. The latencies were measured in run 17 by the
 bench's ``gather_latency`` run on the routed netlist (four-state
 simulation, cell models, no delays) and on the RTL in sign-off's bench
 check. Every bank was read by three one-triangle meshlets, and all three
@@ -127,7 +127,7 @@ gave the same latency.
      - 6
 
 The farthest bank, bank 7 in the lower right of the lower arm, is 140 um
-from the inner corner in run 11. Its read data passes the bank's own
+from the inner corner in run 17. Its read data passes the bank's own
 data register (edge 3) and the first crossbar stage of its group (edge 4)
 before it crosses to the second stage at the corner (edge 5), so no single
 stage carries the whole distance. The gather latency is the same for every bank
@@ -153,13 +153,13 @@ Spare cells
 -----------
 
 The block carries spare cells in its base layers so that a later release
-can change its function in the metal and via layers alone. They stand in
-61 clusters on a regular pattern of 11 columns and 7 lines over the box,
-about 24.7 um apart, with the points in the notch left out. Each cluster
-is placed, fixed, at the free place nearest its point (within 12 um),
-before global placement, clear of the macros and 3 um around them, the
-outer and notch edges by 6 um, the wire strips beside the lower banks and
-the inner corner. A cluster holds the cells below on two adjacent rows,
+can change its function in the metal and via layers alone. They stand in 61
+clusters on a regular pattern of 11 columns and 7 lines over the box, about
+24.7 um apart across and 24.3 um up, with the points in the notch left out.
+Each cluster is placed, fixed, at the free place nearest its point (within
+12 um), before global placement, clear of the macros and 3 um around them,
+the outer and notch edges by 6 um, the wire strips beside the lower banks
+and the inner corner. A cluster holds the cells below on two adjacent rows,
 with a tie-low cell that holds every logic input low. Outputs are left
 open, and the gates and the tie cell are dont_touch.
 
@@ -182,7 +182,7 @@ The kit's libraries hold no multiplexer cell, so the AO22 and an inverter
 make one. The mix follows the cells that synthesis uses most (NAND2x1,
 NOR2x1 and INVx2 at RVT), and two flops per cluster allow a small state
 machine or a pipeline stage. A cluster takes 2.0 um2, and the 61 clusters
-take 122 um2, 1.1% of the 10,653 um2 of cells of release 1.0.
+take 122 um2, 1.1% of the 10,826 um2 of cells that sign-off read in run 17.
 
 The spare flops are clocked by ``clk``, join the clock tree like every
 other register and are stitched into the scan chains, with their data
@@ -201,10 +201,11 @@ is empty in release 1.1. ``make check-floorplan`` counts the spares by
 type, checks every cluster for the full mix, and checks that every spare
 not in the list is fixed in its cluster, tied to its cluster's tie cell,
 unread (a flop read only by the scan chain), and, for a flop, clocked and
-on the scan enable. It also reports the farthest functional register from
-a cluster. ``make spares`` lists the spares by type and arm, and
-``make spare-nearest SPARE_TYPE=nand2 SPARE_AT="120 40"`` (or
-``SPARE_NEAR=instance``) gives the nearest free spares of a type.
+on the scan enable. It also reports the functional register farthest from a
+cluster's centre, and fails if that is more than 25 um. ``make spares``
+lists the spares by type and arm, and ``make spare-nearest SPARE_TYPE=nand2
+SPARE_AT="120 40"`` (or ``SPARE_NEAR=instance``) gives the nearest free
+spares of a type.
 
 Revision ties
 -------------

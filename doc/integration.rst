@@ -5,7 +5,8 @@ The decoder is one flat hard block, ``meshlet_decoder``, shaped as an L
 whose notch holds primitive setup. This note gives what the chip level must
 provide and what it can rely on. Ports, registers and cycle counts are in
 the interface document (*Meshlet index decoder interface*). Figures come
-from run 11, whose final layout the hand-off views are built from.
+from run 17, the release run of release 1.1, whose final layout the
+hand-off views are built from.
 
 Outline and notch
 -----------------
@@ -69,7 +70,7 @@ Halo on the outer edges
 The block's rails, straps and pins run up to its four outer edges (x = 0,
 y = 0, the lower arm's right edge at x = 272.16 and the left arm's top edge
 at y = 170.10), and a few shapes stand just outside them, all on the bottom
-and top edges. In the final layout of run 11, the M1 and M2 rails there are
+and top edges. In the final layout of run 17, the M1 and M2 rails there are
 centred on the edge and stand 9 nm outside, the M3, M4 and M5 pieces of the
 supply stacks 17 nm, 12 nm and 23 nm, and the M9 straps with their pins
 9 nm. The M1 and M2 rails and the M6 and M8 straps end on the left and
@@ -111,7 +112,10 @@ block's grid, which the chip's grid continues.
 The order of the pins along each edge, with each pin's layer and offset, is
 in the pin order document (*Meshlet index decoder pin order*). That list is
 generated from the final layout by ``make pin-order PIN_ORDER_RUN=N``, and
-the committed one comes from run 11.
+the committed one comes from run 17. In release 1.1, 842 of the 1,571 pins
+stand elsewhere than in release 1.0 (by up to 66.8 um), because the pin
+placer assigns the side pins from the netlist, which the revision byte
+changed, so the chip must take release 1.1's abstract and pin order.
 
 Clocks and resets
 -----------------
@@ -120,8 +124,11 @@ Drive ``clk`` at 1.125 GHz and ``axi_clk`` at half that from the same root,
 so that every ``axi_clk`` rise coincides with a ``clk`` rise. The two pins
 may differ by at most 30 ps. The block's own constraints add that skew to
 every path between the domains, so the chip's clock trees must hold it. The
-block balances both trees to a common insertion delay, about 290 ps at the
-slow corner in run 11.
+block delays the shorter tree at its root toward the other's insertion
+delay. At the slow corner in run 17, sign-off read a mean clock arrival of
+about 298 ps at the registers on ``clk`` and 311 ps on ``axi_clk``. The
+crossing paths are timed with these arrivals, on top of the 30 ps allowed
+between the pins.
 
 Each reset is synchronized inside the block, and either may be asserted
 alone at any time. Hold each low for at least four clocks of its domain.
@@ -192,22 +199,24 @@ Margins to watch
 ----------------
 
 The port budgets count from the mean clock arrival at the block's
-registers. At SS in run 11, the port register whose clock arrives furthest
-from that mean (the second stage of the core reset synchronizer) is 12.4 ps from it,
-against the 44.4 ps that sign-off allows.
+registers. At SS in run 17, the port register whose clock arrives furthest
+from that mean (``u_fill.line_data[252]``, which captures
+``l2_rsp_data[252]``) is 13.0 ps from it, against the 44.4 ps that sign-off
+allows.
 
 Hold at the fast corner is the thin margin, and it will move with the next
-layout. Sign-off read in run 11:
+layout. Sign-off read in run 17:
 
-==================== ======== ==========================================================
+==================== ======== ========================================================================
 Check                Margin   Worst place
-==================== ======== ==========================================================
-setup at SS          +28.2 ps ``u_registers.beats[1]`` to ``u_registers.beats[31]``
-hold at SS           +17.9 ps ``s_axi_wstrb[2]`` to ``u_axi.write_strobe[2]``
-hold at FF           +3.2 ps  ``u_fill.position_data[473]`` to the write data of bank 15
-static drop, VDD     2.03%    bank 1, against the limit of 3%
+==================== ======== ========================================================================
+setup at SS          +17.0 ps ``u_axi.request_address_q[6]`` to ``u_registers.register_read_data[7]``,
+                              a path from ``axi_clk`` to ``clk``
+hold at SS           +30.9 ps ``l2_rsp_data[468]`` to ``u_fill.line_data[468]``
+hold at FF           +12.6 ps ``l2_rsp_data[468]`` to ``u_fill.line_data[468]``
+static drop, VDD     2.04%    bank 1, against the limit of 3%
 static drop, VSS     1.94%    bank 8, against the limit of 3%
-==================== ======== ==========================================================
+==================== ======== ========================================================================
 
 Power
 -----
@@ -216,7 +225,7 @@ Sign-off fed the grid from the chip's bumps through M9: one pair of VDD and
 VSS bumps every 50 um in both directions, the VSS bump 25 um right of the
 VDD bump, the first pair at (25, 25) and (50, 25) um, and each bump a pad
 of 16 um. Every M9 strap of the bump's net that runs under its pad is fed
-at points 4 um apart along the pad's height. In run 11 that gave 13 VDD
+at points 4 um apart along the pad's height. In run 17 that gave 13 VDD
 bumps with 145 feed points and 13 VSS bumps with 130, all inside the L. M8
 and M9 carry straps of 1.96 um for each net at an 8 um pitch. They are the
 block's supply pins, so the chip's grid lands on them. The drop below holds
@@ -224,8 +233,8 @@ for this bump pattern, and sparser bumps give more.
 
 The macros are taken at 2.5 mW per connectivity macro and 1.5 mW per
 position bank. Sign-off adds those figures to the macros' own Liberty
-power, 146 mW of the block's 180.8 mW at the workload, and read a static
-drop of 2.03% on VDD and 1.94% on VSS in run 11, against the limit of 3%.
+power, 146.4 mW of the block's 181.1 mW at the workload, and read a static
+drop of 2.04% on VDD and 1.94% on VSS in run 17, against the limit of 3%.
 That drop is the block's alone, from its M9 feed points down. The drop of
 the chip's grid above M9, from the supply to those points, adds to it.
 
@@ -258,9 +267,9 @@ Each timing model is written in a session of its own, from extracted
 parasitics and from the functional constraints without their driving
 cells, so the chip level applies its own drivers. The kit ships one set of
 extraction rules, ``rcx_patterns.rules``, for a single RC corner, so all
-three SPEF files describe the same wires. In run 11 every net has the same
-total capacitance in all three. Of their 4.66 million lines, 73 differ
-between the slow and typical files and 227 to 252 between the fast file
+three SPEF files describe the same wires. In run 17 every net has the same
+total capacitance in all three. Of their 4.74 million lines, 40 differ
+between the slow and typical files and 312 to 330 between the fast file
 and either of the others, each by a rounding step in the last digit or in
 how a net's inner nodes are numbered or placed along the wire.
 
@@ -310,23 +319,23 @@ applies to the models' delays as to any cell's. Without it they read 16 to
 
 The model and the block may then differ by 15 ps plus the lookup's own
 error. The lookup error is bounded for every arc from the table's second
-differences, and stayed under 0.4 ps at the slews seen in run 11. The
+differences, and stayed under 0.4 ps at the slews seen in run 17. The
 15 ps allow for the driving cells. The models are written without the
 ports' drivers and the block is timed here with them, so each clock tree
 starts from the edge of a BUFx4 (48 to 51 ps in run 8) instead of an ideal
 one. The kit's SS table slows the tree's BUFx24 root by 0.25 to 0.3 ps for
 each ps of input slew, up to 15 ps in all, and the models' clock slew index
-carries part of that. In run 11 the check compared 72 arcs and read:
+carries part of that. In run 17 the check compared 72 arcs and read:
 
 ===================== ====== ===================================
 Arcs                  Count  Model less block, ps
 ===================== ====== ===================================
-setup, ``clk``        25     -5.78 to -5.63
-setup, ``axi_clk``    7      +0.01 to +4.28
-clock-to-output       40     -0.05 to +7.65
+setup, ``clk``        25     -5.96 to -5.51
+setup, ``axi_clk``    7      -0.03 to +3.90
+clock-to-output       40     -0.13 to +7.83
 ===================== ====== ===================================
 
-The largest difference, 7.65 ps, is on ``l2_req_valid``. In run 8, timed
+The largest difference, 7.83 ps, is on ``scan_out[17]``. In run 8, timed
 without the drivers as the models were written, the same arcs agreed within
 1.4 ps, except the setup of ``s_axi_araddr[0]``, which read 5.7 ps more in
 the model either way.
@@ -335,3 +344,82 @@ the model either way.
 pin of the abstract moved off the notch edge, one with a hole in the M3
 cover and one with a setup arc cut from the slow model, and passes only if
 the check fails on each with its own message.
+
+Metal-only changes
+------------------
+
+Release 1.1 readies the block for a later release that changes its function
+in the metal and via layers alone. Your change is judged against this
+release's final database, which ``make final`` rebuilds from this release's
+commit at the default of 8 layout threads (``LAYOUT_THREADS``). The layout
+repeats exactly at a fixed thread count, so keep that default to get the
+same database.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in 61 clusters on a regular pattern of 11 columns and 7
+lines over both arms of the L, about 24.7 um apart across and 24.3 um up, each within 12 um of
+its point and clear of the macros, the edges and the notch. A cluster lies
+on two adjacent rows and holds two NAND2, two NOR2, three INVx2, an AOI21,
+an OAI21, an AO22, an XOR2, a BUFx8 and two SDFHx1 flops, all RVT, with a
+tie-low cell that holds their logic inputs low. The *Floorplan note*
+(section *Spare cells*) gives the reasons for the mix. The spares are named
+``spare_cNN_type_n`` (for example ``spare_c20_nand2_0``), and each
+cluster's tie net is ``spare_cNN_tie``.
+
+To find a free spare, run ``make spares``, which lists the free spares of
+each type in each arm, each cluster's centre with its free count, and the
+revision ties. ``make spare-nearest SPARE_TYPE=nand2 SPARE_AT="120 40"``
+gives up to three free spares of a type nearest a point in um, and
+``SPARE_NEAR=instance`` in place of ``SPARE_AT`` gives those nearest an
+instance. Both read the final DEF unless you name another with
+``SPARES_DEF``.
+
+Add each spare that you use to ``eco/used_spares.txt``, one instance name
+a line. ``make check-floorplan CHECK_DEF=path/to/layout.def`` then checks
+the rest: each free spare still fixed in its cluster, its inputs on the
+tie net, and its output read by nothing (a flop's by the scan chain only).
+Name your layout, because the check reads the placed design by default.
+Keep a used spare in the layout under its own name, since the check still
+counts the full mix in each cluster. A used spare may keep inputs on its
+own cluster's tie net where your logic needs them low.
+
+The spare flops are clocked on ``clk`` from the clock tree and sit in the
+scan chains, with their data input tied low and their scan enable on
+``scan_en``. A flop that you use keeps its clock and its place in a chain,
+and only its data input and output are rewired. Its only output is
+``QN``, which already carries the scan chain, so your logic adds load to
+that net and sees the inverted value. Use a spare inverter where you
+need the true one.
+
+Release number
+~~~~~~~~~~~~~~
+
+The low byte of ``ID`` comes from eight pairs of tie cells,
+``u_registers.u_revision.g_bit[i].u_tie_high`` and ``u_tie_low``, which
+stand side by side, the tie-high cell on the left. One cell of each pair
+drives its bit and the other is open. To change a bit, move its
+connection from one cell of its pair to the other, a short wire in metal,
+and leave the first one open. ``ID`` then reads the new number. For
+example, 0x03 needs bit 0 moved from its tie-low cell to its tie-high cell.
+``make check-floorplan`` prints the byte that the ties give, and ``make
+spares`` names the driving cell of each bit.
+
+The bench's ``ID_VALUE`` (``tb/meshlet_bench_pkg.sv``) must follow the new
+number, or every bench run fails on the new netlist. Change ``REVISION`` in
+the register block's RTL to match, or the RTL runs fail against the new
+``ID_VALUE``.
+
+Hold margin
+~~~~~~~~~~~
+
+The route stage repairs hold with a margin for each path group (between
+registers, into the macros, and between the two clocks), each set so that
+sign-off reads at least 8 ps of hold at FF and SS. In run 17 the least
+hold that sign-off read at the two corners was +12.6 ps at FF, in the
+functional and shift modes alike (+30.9 ps at SS). Your change starts
+from that margin, so time it at FF and SS in both modes. The final stage
+also reports scan shift hold on extracted wires
+(``build/meshlet_decoder/final/shift_hold.rpt``), because the layout flow
+times only the functional constraints.

@@ -13,8 +13,8 @@ setup).
 Runs
 ----
 
-The bench has twelve runs, named by their plusargs. In run 11 all twelve
-passed on the RTL in the sign-off command's bench check, in 0.71 s of
+The bench has twelve runs, named by their plusargs. In run 17 all twelve
+passed on the RTL in the sign-off command's bench check, in 0.46 s of
 simulation together, and on the synthesized and routed netlists in its
 gate-level check, each from three random start states and from all ones.
 
@@ -57,24 +57,25 @@ Figures
 Figure                          Value        Run
 =============================== ============ ==============================
 triangles per lane per clock    0.968        ``workload``, RTL and routed
-                                             netlist of run 11
+                                             netlist of run 17
 gather latency, worst bank      6 clocks     ``gather_latency``, RTL and
-                                             routed netlist of run 11
+                                             routed netlist of run 17
 gather latency spread           0 clocks     same
 =============================== ============ ==============================
 
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage check measured 100% of lines (942 of 942)
-and 100% of branches (252 of 252) over the twelve runs in run 11, against
+The sign-off command's coverage check measured 100% of lines (943 of 943)
+and 100% of branches (254 of 254) over the twelve runs in run 17, against
 its floor of 90% for each. It does not count three points in constant
 functions or in code that constants switch off. ``make ci`` runs this check
 with the bench and mutant checks, and it passed in runs 7 and 8.
 
-In run 11 the sign-off command's mutant check caught 29 of the 30 mutants
+In run 17 the sign-off command's mutant check caught 29 of the 30 mutants
 drawn over all modules (at least 85% must be caught) and 18 of the 20 drawn
-from control logic (at least 70%). Three survived, and each was examined:
+from control logic (at least 70%). The same three as in run 11 survived,
+and each was examined:
 
 - The AXI slave's wait for the core's acknowledge to fall (``settle_q``)
   stuck at 0. With ``axi_clk`` at half of ``clk`` and in phase, the
@@ -100,6 +101,27 @@ The ``registers`` run writes every unmapped neighbour address of each
 register and checks that all registers keep their values, so that a stuck
 address bit in the ``SCRATCH`` write decode is caught.
 
+Identifier
+----------
+
+The bench expects ``ID`` to read ``ID_VALUE`` (0x4D494402 in release 1.1)
+and compares each read of it in full. Every run ends by reading all the
+registers, ``ID`` among them. The ``registers`` run also reads it at reset,
+after a write that it must ignore and among the 64 chained accesses, and
+checks that it keeps its value through the writes to its unmapped
+neighbours. ``core_reset`` reads it across a core reset, ``axi_reset`` after
+an AXI reset, and ``idle_reset`` with the reset values after each reset.
+
+On the RTL the low byte is the register block's ``REVISION`` value, so the
+RTL runs check the value that the RTL selects. On a netlist it comes from
+whichever tie cell of each pair is wired to the read data, so only the
+netlist runs test the layout's ties. The sign-off command's gate-level
+check runs the bench on the routed netlist (see Runs), and ``make
+bench-netlist`` runs ``gather_latency``, ``workload`` and ``registers`` on
+it in four states, as ``NETLIST_BENCH_RUNS`` names them. The floorplan
+check reads the same byte from the layout's ties without simulation (see
+below).
+
 Own checks
 ----------
 
@@ -107,22 +129,89 @@ Own checks
 Check               Result
 =================== ===========================================================
 ``reset-x``         no control output unknown after reset, RTL, four states
-``scan-shift``      all 32 chains shift intact on the routed netlist (14,093
-                    flops in run 11: 31 chains of 450 or 451 on ``clk``,
-                    one of 119 on ``axi_clk``); a broken chain fails it
-``check-floorplan`` utilization over the L, empty notch, metal pulled back
-                    from the notch edges, keep-outs, pin sides, macro
-                    orientation, routing layers, chains and the SLVT share;
-                    eight bad layouts each fail it
-``bench-netlist``   ``gather_latency`` (6 for every bank, spread 0) and
-                    ``workload`` (0.968) on the routed netlist of run 11
-``reset-x`` netlist the same reset check on the routed netlist of run 11
+``scan-shift``      all 32 chains shift intact on the routed netlist (14,215
+                    flops in run 17, 14,093 functional and 122 spare
+                    flops, in 31 chains on ``clk`` and one on ``axi_clk``);
+                    a broken chain fails it
+``check-floorplan`` 12 items: outline, utilization over the L, empty notch,
+                    metal pulled back from the notch edges, keep-outs, pin
+                    sides, macro orientation, routing layers, chains, spare
+                    cells, revision ties and the SLVT share. Each of
+                    thirteen bad layouts fails it
+``bench-netlist``   ``gather_latency`` (6 for every bank, spread 0),
+                    ``workload`` (0.968) and ``registers`` on the routed
+                    netlist, the runs that ``NETLIST_BENCH_RUNS`` names. All
+                    three passed in run 17, with these figures
+``reset-x`` netlist the same reset check on the routed netlist of run 17
 =================== ===========================================================
 
 ``make signoff`` runs all of them after the sign-off command, and every one
-passed in runs 9 and 11 (run 10 stopped before its own checks ran). It then
+passed in run 17, as in runs 9 and 11 (run 10 stopped before its own checks
+ran). Runs 9 and 11 predate release 1.1, so they had no spare or revision
+items and no ``registers`` run on the netlist. ``make signoff`` then
 reports the ten worst setup paths at SS (``make worst-paths``), whose two
 bad inputs each fail it.
+
+Spares and revision ties
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check's ``spares`` item counts the spare cells by type against
+the mix, 14 cells and a tie-low cell in each of the 61 clusters (854 spares
+in all), and reports how many of each type are free once the spares in
+``eco/used_spares.txt`` are taken out. A name in that list must be a spare
+of the layout, listed once. Each free spare must be fixed in its cluster,
+which lies on two adjacent rows. A free gate must have all its inputs on its
+cluster's tie net and drive nothing. A free spare flop must have its data
+input on the tie net, its clock from ``clk`` and its scan enable from
+``scan_en`` through buffers and inverters only, and its output may reach
+only scan inputs and ``scan_out``. The item also reports the functional
+register farthest from a cluster's centre and fails if it lies more than
+25 um away.
+
+The ``revision`` item checks that each of the eight bits has one tie-high
+and one tie-low cell, fixed and abutting in one row, and that exactly one
+of them drives loads. It prints the byte that they give (0x02 in release
+1.1).
+
+``make check-floorplan-cases`` runs the check on copies of the placed
+layout, each edited by one of the thirteen cases in
+``tests/cases/floorplan_*``, and passes only if each fails with its own
+message. Eight of them put a cell, a strap or a rail in or against the
+notch, open its cover on M5, move a pin, turn a macro, cut a chain or raise
+the SLVT share. ``make synth-cases`` synthesizes an edited copy of the RTL
+and passes only if synthesis stops with the case's message. ``make ci`` runs
+both, the floorplan cases on its placed layout. The cases of release 1.1
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Message it must fail with
+   * - ``floorplan_spare_driven``
+     - input A of ``spare_c20_nand2_0`` moved from the tie net to a
+       functional net
+     - ``spare_c20_nand2_0/A is on net ..., not on its tie net
+       spare_c20_tie``
+   * - ``floorplan_spare_missing``
+     - ``spare_c12_xor2_0`` deleted
+     - ``spare_c12_xor2_0 is missing``
+   * - ``floorplan_spare_moved``
+     - ``spare_c40_buf_0`` moved 10.044 um to the right
+     - ``spare_c40 spans ... um, over ... spare_c40_buf_0 farthest out``
+   * - ``floorplan_spare_read``
+     - output Y of ``spare_c30_inv_0`` wired to an input of a functional
+       gate
+     - ``spare_c30_inv_0/Y is read by ...``
+   * - ``floorplan_revision_split``
+     - the tie-low cell of one revision bit moved 5.4 um away from its
+       partner
+     - ``the tie cells of bit N do not abut``
+   * - ``synth_revision_renamed``
+     - every revision bit's tie-low cell renamed from ``u_tie_low`` to
+       ``u_tie_zero`` in the RTL
+     - ``synth: expected 16 revision tie cells, found 8``
 
 Two more checks run inside the flow and the views:
 

@@ -9,19 +9,19 @@ rebuilt nothing before the sign-off command. The run recorded its figures
 in ``runs/signoff.csv`` and ended with SIGNOFF PASS, and the own checks
 passed on its final layout and netlist.
 
-============================== =========== ===========
-Figure                         Run 6       Run 7
-============================== =========== ===========
-Router markers, first route    3           0
-Router markers after repair    2           0
-Routing, LVS, DRC              2 markers   clean
-WNS ``clk`` setup, SS          +25.6 ps    +36.8 ps
-Hold, SS / FF                  +20.1 / +4.5 +23.0 / +8.3 ps
-Port registers from the mean   54.1 ps     42.8 ps (at most 44.4)
-Static drop VDD / VSS          2.21 / 2.42 2.29 / 2.42 %
-Cell area                      10,690 um2  10,648 um2
-Power at the workload          180.2 mW    180.5 mW
-============================== =========== ===========
+============================ =============== ======================
+Figure                       Run 6           Run 7
+============================ =============== ======================
+Router markers, first route  3               0
+Router markers after repair  2               0
+Routing, LVS, DRC            2 markers       clean
+WNS ``clk`` setup, SS        +25.6 ps        +36.8 ps
+Hold, SS / FF                +20.1 / +4.5 ps +23.0 / +8.3 ps
+Port registers from the mean 54.1 ps         42.8 ps (at most 44.4)
+Static drop VDD / VSS        2.21 / 2.42 %   2.29 / 2.42 %
+Cell area                    10,690 um2      10,648 um2
+Power at the workload        180.2 mW        180.5 mW
+============================ =============== ======================
 
 Report lines
 ------------

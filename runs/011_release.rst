@@ -7,7 +7,8 @@ empty build folder, with ``make views`` run beside the sign-off once the
 final stage had finished. The flow reached the final database, GDS and
 feed points, the sign-off command gave SIGNOFF PASS with nothing pending,
 every own check passed, and the views check passed. ``runs/signoff.csv``
-is this run's record. The tag ``v1.0`` names commit 1cde82b.
+was this run's record. Release 1.0 is named by its commit, 1cde82b, and
+the repository holds no tag.
 
 Report lines
 ------------

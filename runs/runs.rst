@@ -5,7 +5,7 @@ One row per run that decided something. Slack is at SS with 5% derates and
 the specification's uncertainty; before the clock tree, clocks are ideal.
 Overflow at placement is the placer's density overflow; at global route it
 is the router's. ``signoff.csv`` beside this file was written by the
-sign-off command's ``--record`` in run 11 and is not edited by hand. A later
+sign-off command's ``--record`` in run 17 and is not edited by hand. A later
 ``make signoff`` compares its figures with it, and ``make signoff
 SIGNOFF_FLAGS=--record`` writes it anew.
 
@@ -132,3 +132,73 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,653
      - :doc:`011_release`
+   * - 12
+     - 71eec7c
+     - routed, GDS, whole sign-off cut off after the drop check (drop failed), floorplan check
+     - +18.6 (sign-off)
+     - 0
+     - +14.0 at FF
+     - 0
+     - 0
+     - not recorded
+     - :doc:`012_spares_hold_targets`
+   * - 13
+     - 71eec7c with a setup guard (not committed)
+     - detailed routing, stopped
+     - +7.8 (clock stage)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`013_setup_guard`
+   * - 14
+     - c44df7f
+     - routed, GDS, sign-off timing
+     - +20.3 (sign-off)
+     - 0
+     - +13.4 at FF
+     - 0
+     - 0
+     - 10,836 (flow)
+     - :doc:`014_clock_stage_hold`
+   * - 15
+     - c44df7f (clean checkout)
+     - routed, GDS, whole sign-off (drop failed), own checks, views and their check
+     - +20.3 (sign-off)
+     - 0
+     - +13.4 at FF
+     - 0
+     - 0
+     - 10,888
+     - :doc:`015_release_candidate`
+   * - 16
+     - 09dff14
+     - routed, GDS, sign-off slack and drop
+     - +17.0 (sign-off)
+     - 0
+     - +12.6 at FF
+     - 0
+     - 0
+     - 10,774 (flow)
+     - :doc:`016_clock_cells_fed`
+   * - 17
+     - 09dff14 (clean checkout, release 1.1)
+     - routed, GDS, SIGNOFF PASS, own checks, views and their check
+     - +17.0 (sign-off)
+     - 0
+     - +12.6 at FF
+     - 0
+     - 0
+     - 10,826
+     - :doc:`017_release`
+   * - 18
+     - 09dff14 with release 1.0's pins (not committed)
+     - clock tree stage, stopped on the port register bound
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`018_release_10_pins`
