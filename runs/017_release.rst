@@ -33,6 +33,12 @@ meshlet_decoder: 30 passed; not applicable: frozen, antenna, rebuilt,
 levels``, the record compared with ``runs/signoff.csv`` (19 of 19 items),
 and its report marks the run as a release.
 
+One row of the views check's arc table in its log is garbled: the row of
+``s_axi_rvalid`` reads ``delay r     delay rise 557.71 557.72 0.00 0.39``,
+with part of its text repeated. The cause was not found. The check judges
+the values it computes, not the log, and the row's figures are within the
+allowance.
+
 Spare cells and revision ties
 -----------------------------
 

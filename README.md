@@ -108,7 +108,9 @@ Still open, and worth knowing before you change the layout:
 ### RTL freeze and outline
 
 RTL freeze is declared at commit fa0d819; from then on an RTL change needs a
-reason from a report, a review or a failing test. At 50% utilization over
+reason from a report, a review or a failing test. Release 1.1 changed the RTL
+once since, to take the low byte of `ID` from kept tie cells so that metal
+can change it (specification, section *Layout release*). At 50% utilization over
 the L (8,264 um2 of cells at synthesis of the frozen RTL, and 10,112 um2 of
 macros), the outline is a box of W = 272.16 um by H = 170.10 um,
 46,294.4 um2, with the notch from (163.30, 85.05) to (272.16, 170.10).
