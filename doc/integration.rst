@@ -411,6 +411,33 @@ number, or every bench run fails on the new netlist. Change ``REVISION`` in
 the register block's RTL to match, or the RTL runs fail against the new
 ``ID_VALUE``.
 
+Making the change
+~~~~~~~~~~~~~~~~~
+
+The spares, the tie pairs and their nets are ``dont_touch``, and the
+database refuses to disconnect a pin of such a cell (ODB-0370). Clear it on
+the cells and nets that you rewire, and set it again afterwards. Two trial
+changes on the final database of run 17, bit 0 of the release byte moved to
+its tie-high cell, and two spare inverters put in series into a register's
+data input, took these steps in the layout tool: read the final database,
+make the connections, start an incremental global route, destroy the wires
+of each net whose pins changed, end the incremental global route, and run
+the detailed router. Each rerouted its nets with no violation. The
+floorplan check then failed on the used inverters until they were added to
+``eco/used_spares.txt``.
+
+Sign-off's frozen check then compares your layout with this release's. The
+trial used::
+
+   [frozen]
+   start = "build/start.def"
+   keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+
+with ``build/start.def`` a copy of this release's final DEF, and the check
+passed on both. The rest of sign-off was not run on the trial layouts. A real change also needs the GDS, the extraction and the whole
+sign-off, and ``REVISION`` in the RTL and ``ID_VALUE`` in the bench set to
+the new number.
+
 Hold margin
 ~~~~~~~~~~~
 

@@ -202,3 +202,13 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - n/a
      - n/a
      - :doc:`018_release_10_pins`
+   * - 19
+     - run 17's final database, with two trial changes (not committed)
+     - changed nets rerouted, sign-off frozen and routing checks, floorplan check, netlist bench
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 0
+     - n/a
+     - :doc:`019_metal_change_trial`

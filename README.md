@@ -97,10 +97,12 @@ Still open, and worth knowing before you change the layout:
   derived in full.
 - The abstract's M8 and M9 cover over the supply straps has not been tried
   in a parent design.
-- No metal-only change has been made yet, so the spare set, the used-spare
-  list and the revision ties have been tested only by the floorplan
-  check's bad cases, not by a real change judged by sign-off's frozen
-  check.
+- No metal-only change has been released. Two trials on run 17's final
+  database (run 19), one revision bit moved to its tie-high cell and two
+  spare inverters put into a register's data input, passed sign-off's
+  frozen and routing checks, the floorplan check with the inverters listed
+  as used, and the bench on their netlists. The rest of sign-off was not
+  run on them.
 - Three mutants survive as redundant logic, and the clock gates' test
   enable is exercised only by the scan shift test (see the verification
   document).
