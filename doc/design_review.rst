@@ -137,7 +137,8 @@ change in metal alone, each with the test or run that closes it.
      - ``make check-floorplan`` on the final layout of run 17 (12 of 12
        items), and its bad cases ``floorplan_spare_driven``,
        ``floorplan_spare_missing``, ``floorplan_spare_moved`` and
-       ``floorplan_spare_read``, each failing, in CI
+       ``floorplan_spare_read``, each failing, in CI; in run 19 a trial
+       change failed it on two used spare inverters until they were listed
    * - *Release 1.1.* One hold target for every stage left 3.2 ps at
        FF in sign-off (run 11), where the flow's estimates differ from
        sign-off's by path group, and scan shift hold was not timed by the
