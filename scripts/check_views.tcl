@@ -863,7 +863,11 @@ foreach {interface patterns sampled} $interfaces {
   }
 }
 puts [format "%-7s %-22s %-5s %-4s %8s %8s %7s %5s" interface port kind edge block model diff interp]
-puts [join $rows "\n"]
+# Print the rows one at a time. OpenROAD's stdout copies each 4096-byte block of a longer
+# puts up to the next NUL, so the 12 bytes after every block boundary appear twice.
+foreach row $rows {
+  puts $row
+}
 puts [format "arcs: %d constrained ports (%d unconstrained) checked for their arc in %d models" \
   $constrained $unconstrained [llength $corners]]
 puts [format "arcs: %d compared at SS, worst difference %.2f ps (%s), allowed %.1f ps and the lookup bound (at most %.2f ps)" \
