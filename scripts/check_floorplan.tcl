@@ -860,7 +860,11 @@ for {set cluster 0} {$cluster < $clusters} {incr cluster} {
 
 # Read the used spares
 set used {}
+# Give CHECK_USED_SPARES another list, an empty one for a layout without a metal change
 set used_path [file join [file dirname [file dirname [file normalize [info script]]]] eco used_spares.txt]
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  set used_path $::env(CHECK_USED_SPARES)
+}
 if {![file readable $used_path]} {
   lappend problems "no used spares list $used_path"
 } else {

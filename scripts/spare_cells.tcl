@@ -106,3 +106,18 @@ proc output_loads {inst} {
   }
   return $loads
 }
+
+# Return the free spares of a type nearest a point, nearest first, as {distance instance} pairs
+# A spare is free unless its name is in the exclude list. Distances are in database units.
+proc nearest_free_spares {cells type x y exclude} {
+  set candidates {}
+  dict for {name record} $cells {
+    lassign $record cluster spare_type number inst
+    if {$spare_type ne $type || $cluster < 0 || $name in $exclude} {
+      continue
+    }
+    lassign [box_centre $inst] spare_x spare_y
+    lappend candidates [list [expr {hypot($spare_x - $x, $spare_y - $y)}] $inst]
+  }
+  return [lsort -real -index 0 $candidates]
+}

@@ -36,21 +36,14 @@ proc um {value} {
   return [format %.2f [expr {double($value) / $::dbu}]]
 }
 
-# Gather the free spares
-set used_path $root/eco/used_spares.txt
+# Read the spares and the used list
+set used_path [expr {[option SPARES_USED] ne "" ? [option SPARES_USED] : "$root/eco/used_spares.txt"}]
 if {![file readable $used_path]} {
   stop "no used spares list $used_path"
 }
 set used [read_used_spares $used_path]
 set mix [spare_mix]
 set spare_set [spare_cells $block]
-set free {}
-dict for {name record} $spare_set {
-  lassign $record cluster type number inst
-  if {[dict exists $mix $type] && $name ni $used} {
-    dict lappend free $type $inst
-  }
-}
 
 # Print the nearest free spares of a type to a point or an instance
 set type [option SPARE_TYPE]
@@ -86,15 +79,11 @@ if {$type ne "" || $at ne "" || $near ne ""} {
     lassign [box_centre $self] x y
     set origin [format "%s at (%s, %s)" [$self getName] [um $x] [um $y]]
   }
-  set candidates {}
-  if {[dict exists $free $type]} {
-    foreach inst [dict get $free $type] {
-      if {$inst ne $self} {
-        lassign [box_centre $inst] spare_x spare_y
-        lappend candidates [list [expr {hypot($spare_x - $x, $spare_y - $y)}] $inst]
-      }
-    }
+  set exclude $used
+  if {$self ne "NULL"} {
+    lappend exclude [$self getName]
   }
+  set candidates [nearest_free_spares $spare_set $type $x $y $exclude]
   if {![llength $candidates]} {
     stop "no free $type spare in $::env(SPARES_DEF)"
   }
