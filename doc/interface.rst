@@ -128,7 +128,7 @@ the selected bits of ``ERROR``.
 ====== =============== ====== ========== ===================================
 Offset Name            Access Reset      Meaning
 ====== =============== ====== ========== ===================================
-0x000  ``ID``          RO     0x4D494402 block identifier and release
+0x000  ``ID``          RO     0x4D494403 block identifier and release
 0x004  ``CONTROL``     RW     0x00000001 bit 0 ``ENABLE``: accept descriptors
 0x008  ``STATUS``      RO     0x000C0001 see below
 0x00C  ``ERROR``       W1C    0          sticky malformed-input bits 3:0
@@ -139,11 +139,18 @@ Offset Name            Access Reset      Meaning
 0x020  ``SCRATCH``     RW     0          free for software
 ====== =============== ====== ========== ===================================
 
-RW0 counters count up, wrap at 2^32, and clear on any write.
+RW0 counters count up, wrap at 2^32, and clear on any write. ``MESHLETS``,
+``TRIANGLES`` and ``BEATS`` count a beat in the clock in which it is on
+``tri_valid`` (``MESHLETS`` only a beat with ``tri_last``, ``TRIANGLES`` the
+lanes set in ``tri_mask``). ``CREDIT_WAIT`` counts every clock of a stall
+in which the block holds a beat and no credit. A counter cleared in a clock
+in which it counts restarts at that clock's count.
 
 ``ID`` bits 31:8 are fixed at 0x4D4944. Bits 7:0 count layout releases
-(0x01 for release 1.0, 0x02 for release 1.1). They are set by tie cells,
-which a change of the metal layers alone can swap.
+(0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 1.2). They
+are set by tie cells, which a change of the metal layers alone can swap.
+Release 1.2 is such a change of release 1.1. It changes only what a counter
+does when a clear meets a count, and the release byte.
 
 ``STATUS`` has bit 0 ``IDLE`` (no slot occupied), bits 11:8 the number of
 occupied slots and bits 19:16 the credits in hand.
@@ -171,6 +178,10 @@ core reset end to ``s_axi_awready`` and ``s_axi_arready`` high   at most 4
 (from the first ``clk`` edge that samples ``rst_n`` high)        ``axi_clk``
 register access: address accepted to ``bvalid`` or ``rvalid``    at most 3
                                                                  ``axi_clk``
+register access alone: ``axi_clk`` edge that accepts it (a      1 ``clk``
+write's last channel), to the ``clk`` edge at which the core
+performs it (a write takes effect at that edge, a read returns
+the value held before it)
 last line of a meshlet accepted, block idle, to its first lane  9 ``clk``
 request
 lane request to output register (gather latency), every bank    6 ``clk``
@@ -198,8 +209,12 @@ a returned credit and an issued beat in one     the count is unchanged
 clock
 AXI read and write to one register, both        the write goes first, so the
 waiting                                         read returns the new value
-counter clear and count in one clock            the clear wins, the count is
-                                                lost
+counter clear and count in one clock            the counter restarts at the
+                                                clock's count: 1, or for
+                                                ``TRIANGLES`` the lanes set
+                                                in ``tri_mask`` (1 to 7)
+core reset, counter clear and count in one      the reset wins, and the
+clock                                           counter is 0
 ``ERROR`` clear and a new error in one clock    the bit stays set
 a register access and a core reset              SLVERR, no effect, if the
                                                 access was accepted before

@@ -271,6 +271,9 @@ from the second stage of the core synchronizer and cleared from its last
 stage, so it rises no later than the core's reset and falls no earlier.
 While it is set, ``s_axi_awready`` and ``s_axi_arready`` are low, and an
 access accepted before the flag rose completes with SLVERR and no effect.
+At the ports, an access accepted before the first edge of ``clk`` that
+samples ``rst_n`` low completes as usual, and one accepted at that edge or
+later, until the readies fall, completes with SLVERR.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
@@ -425,3 +428,11 @@ tie-low cell of its own, and only the one that gives the bit's value is
 connected. Both cells of every bit must be kept through synthesis and
 layout, the open one too, so that a release that changes only metal layers
 can set its number by rewiring them.
+
+Release 1.2 is a change of the metal layers of release 1.1. A counter
+cleared in a clock in which it counts restarts at that clock's count
+instead of 0, a core reset still wins over both, and the release byte is
+0x03. ``rtl/`` holds the RTL of release 1.1, which is the source of the
+base layers and stays as it was signed off. The change of release 1.2 is
+the patch ``eco/release_1_2.patch``, and ``make eco-source`` applies it to
+a copy of the sources in ``build/meshlet_decoder/eco/source/``.

@@ -46,9 +46,47 @@ Run                 What it drives and checks
                     with its ``ERROR`` bit
 ``registers``       every register, strobes, W1C, counter clears, unaligned
                     and unmapped addresses (every neighbour address of each
-                    register), simultaneous read and write, and 64 accesses
-                    offered in the clock after the last response
+                    register), simultaneous read and write, 64 accesses
+                    offered in the clock after the last response, and then
+                    the counter-clear test
 =================== ==========================================================
+
+Counter clears
+~~~~~~~~~~~~~~
+
+The counter-clear test checks what release 1.2 changes. It runs at the end
+of the ``registers`` run, and alone with ``+test=counter_clear``. While
+short meshlets flow, it clears ``MESHLETS``, ``TRIANGLES`` and ``BEATS`` by
+AXI writes, reads each one back at once, and compares the value exactly
+with what the beats seen on ``tri_valid`` give, counted from the clock of
+the clear to the read. It finds both clocks from the edges that accept the
+write and the read, by the register access interval in the interface's
+cycle counts. The test clears until three clears of ``MESHLETS`` and three
+of ``BEATS`` have met a count, and until clears of ``TRIANGLES`` have met
+beats of every triangle count from 1 to 7, so that each bit of the restart
+value is checked. It fails after 300 clears that do not get there. The L2
+model's latency is spread over 5 to 8 clocks in this test, because beats
+otherwise fall into step with the AXI clock and never meet a clear.
+``CREDIT_WAIT`` is cleared three times during a credit stall, in which it
+counts every clock.
+
+The test then starts a core reset at nine offsets around a clear of each
+counter in traffic (in a stall for ``CREDIT_WAIT``), with ``rst_n`` first
+sampled low from four clocks before the edge that accepts the write to four
+clocks after it. The clock in which the block's reset meets the clear cannot
+be seen at the ports, so the sweep covers every offset near it. In every
+case the four counters must read 0 after the reset, and the write must be
+answered with SLVERR if it was accepted at or after the first edge that
+samples ``rst_n`` low, and with OKAY otherwise.
+
+On the RTL of release 1.1, with only the test added to its bench, the
+``registers`` run fails with four errors, the first of them::
+
+    BENCH FAIL: MESHLETS reads 0x00000001 after a clear in a counting clock, expected 0x00000002 (write taken at cycle 4828, read at 4836)
+
+On the patched sources all twelve runs pass. The ``registers`` run takes
+10,713 clocks instead of 4,773, and the twelve runs take 0.85 s of
+simulation together.
 
 Figures
 -------
@@ -104,8 +142,9 @@ address bit in the ``SCRATCH`` write decode is caught.
 Identifier
 ----------
 
-The bench expects ``ID`` to read ``ID_VALUE`` (0x4D494402 in release 1.1)
-and compares each read of it in full. Every run ends by reading all the
+The bench expects ``ID`` to read ``ID_VALUE`` and compares each read of it
+in full. ``ID_VALUE`` is 0x4D494403 in release 1.2, and 0x4D494402 in the
+bench of release 1.1, before the patch. Every run ends by reading all the
 registers, ``ID`` among them. The ``registers`` run also reads it at reset,
 after a write that it must ignore and among the 64 chained accesses, and
 checks that it keeps its value through the writes to its unmapped
