@@ -196,8 +196,12 @@ refuses and that the scan stitching and the scan checks would need to skip
 by name. No spare is on the core clock's gated branches, so none depends on
 a unit's clock enable.
 
-``eco/used_spares.txt`` lists the spares that a later change has used. It
-is empty in release 1.1. ``make check-floorplan`` counts the spares by
+``eco/used_spares.txt`` lists the spares that a metal change has used. It
+was empty in release 1.1. Release 1.2 uses 13 spares in clusters 8, 9 and
+20, beside the register block: three OAI21 for the single-bit counters'
+restarts, two AO22 and two AOI21 for ``TRIANGLES`` bits 0 to 3, five
+inverters and a NOR2 (the integration notes, section *Release 1.2*, give
+the roles). ``make check-floorplan`` counts the spares by
 type, checks every cluster for the full mix, and checks that every spare
 not in the list is fixed in its cluster, tied to its cluster's tie cell,
 unread (a flop read only by the scan chain), and, for a flop, clocked and
