@@ -158,3 +158,73 @@ change in metal alone, each with the test or run that closes it.
        two-input multiplexer with its select inverted by a spare inverter.
      - the floorplan check's mix per cluster on the final layout of run
        17
+   * - *Release 1.2.* The counters' next states are ends of the
+       ``axi_clk`` to ``clk`` crossing, and a spare gate in the wrong place
+       or on a critical clear term would cost the block's setup, while a
+       new branch that skips a hold cell would cost hold.
+     - high
+     - The change stage times every register input that changes and every
+       net that gets a load at SS and FF in both modes before the change,
+       puts the most critical signal on the cell's fastest pin, takes the
+       nearest spares, and times the same points after the change. The
+       single-bit counters rewire their AO32 with one OAI21 each, so their
+       old path gains no stage; the critical clear term ``net9616`` gets no
+       load. The changed paths carry no hold cell.
+     - runs 21 (three forms; the first two missed setup by up to 49.3 ps)
+       and 23 (the change stage's timing and sign-off's slack check on the
+       changed layout)
+   * - *Release 1.2.* A reset, a clear and a count can meet in one clock,
+       and a form that is right only outside reset would pass the bench.
+     - high
+     - Every new term is gated by the core reset (the select form's AO32
+       term takes the reset net, the or form's restart is ``clear &
+       ~reset``), and the patched RTL, in which the reset branch comes
+       first, is the golden source of sign-off's ``equiv`` and ``rtl``
+       checks, which compare every register's next state from any state.
+       The new bench test sweeps the reset over nine clock offsets around
+       a clear; at the ports it cannot make the three meet in one clock,
+       since the register request is held off from the second reset stage.
+     - sign-off's ``equiv`` and ``rtl`` checks on the changed netlist in
+       run 23, and the ``registers`` run on the patched RTL and the changed
+       netlist
+   * - *Release 1.2.* The change must start from release 1.1's base layers,
+       and a base rebuilt from other sources, or at another thread count,
+       would differ without notice.
+     - high
+     - ``eco/base.sha256`` holds the digest of the final DEF and netlist of
+       a rebuild whose sign-off figures equal run 17's record; the change
+       stage stops, naming the file, when the rebuilt base differs.
+     - run 20 (two rebuilds equal byte for byte, record 19 of 19 against
+       run 17) and run 23's change stage
+   * - *Release 1.2.* A test that passes on both behaviours would not show
+       the change.
+     - medium
+     - The new test checks each read exactly, and ``make
+       counter-clear-1-1`` runs it with release 1.1's ``ID_VALUE`` on
+       release 1.1's RTL and routed netlist, where it must fail with a
+       counter's message and not on ``ID``.
+     - ``make counter-clear-1-1`` in release 1.2's own checks of run 23
+       (fails on both with ``MESHLETS reads 0x00000001 ... expected
+       0x00000002``)
+   * - *Release 1.2.* A used spare left off the list, or a free spare that
+       the change wires, would go unnoticed on one of the two layouts.
+     - medium
+     - The change stage writes its used spares and ``make change`` fails
+       unless they equal ``eco/used_spares.txt``; the floorplan check runs
+       on the changed layout with that list and on release 1.1's with none
+       used.
+     - ``make check-floorplan`` on both layouts in run 23 (12 of 12 each,
+       13 used on the changed layout, byte 0x03 and 0x02)
+   * - *Release 1.2.* Sign-off of the change must judge the patched RTL and
+       the change's own layout, and rebuilding the block from the patched
+       RTL would no longer be a metal change.
+     - high
+     - ``signoff/meshlet_decoder_1_2.toml`` includes the same locked
+       limits, names the patched copy's design file and synthesis netlist
+       and the change stage's outputs, and freezes ports, placement, base
+       layers, clock trees, pins, pin order, outline and M8 and M9 against
+       release 1.1's final DEF, with goals of no cell added, removed,
+       moved or resized. ``make signoff`` builds release 1.1 once and runs
+       the change stage on it.
+     - run 23: both configurations SIGNOFF PASS, the frozen check passed
+       with its four cell figures at 0

@@ -35,9 +35,14 @@ and its report marks the run as a release.
 
 One row of the views check's arc table in its log is garbled: the row of
 ``s_axi_rvalid`` reads ``delay r     delay rise 557.71 557.72 0.00 0.39``,
-with part of its text repeated. The cause was not found. The check judges
-the values it computes, not the log, and the row's figures are within the
-allowance.
+with part of its text repeated. The cause was not found in this run. The
+check judges the values it computes, not the log, and the row's figures
+are within the allowance. It was found later: the check printed the whole
+table with one Tcl ``puts``, and the layout tool's standard output repeats
+the 12 bytes after each 4,096-byte block of such a print. That row held
+the table's one block boundary. The check now prints a row at a time, and
+its log is whole on the same views (``tools/README.rst``, *Known
+faults*).
 
 Spare cells and revision ties
 -----------------------------

@@ -5,7 +5,9 @@ One row per run that decided something. Slack is at SS with 5% derates and
 the specification's uncertainty; before the clock tree, clocks are ideal.
 Overflow at placement is the placer's density overflow; at global route it
 is the router's. ``signoff.csv`` beside this file was written by the
-sign-off command's ``--record`` in run 17 and is not edited by hand. A later
+sign-off command's ``--record`` in run 23, with rows for release 1.1's
+configuration (``meshlet_decoder``) and release 1.2's
+(``meshlet_decoder_1_2``), and is not edited by hand. A later
 ``make signoff`` compares its figures with it, and ``make signoff
 SIGNOFF_FLAGS=--record`` writes it anew.
 
@@ -212,3 +214,33 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - n/a
      - :doc:`019_metal_change_trial`
+   * - 20
+     - 0ca1cbb (clean checkouts, release 1.1 rebuilt)
+     - routed, GDS, SIGNOFF PASS equal to run 17's record, base digest
+     - +17.0 (sign-off)
+     - 0
+     - +12.6 at FF
+     - 0
+     - 0
+     - 10,826
+     - :doc:`020_base_rebuilt`
+   * - 21
+     - working tree on run 20's base (three forms)
+     - change stage: spares wired, changed nets rerouted, timed
+     - -49.3, -32.8, then +10.6 at the changed inputs (flow)
+     - n/a
+     - +44.6 at FF (flow)
+     - 0
+     - 0
+     - 10,826
+     - :doc:`021_change_forms`
+   * - 22
+     - 7e9420f (working build)
+     - change signed off but for the record, own checks of release 1.2
+     - +17.2 (sign-off)
+     - 0
+     - +12.8 at FF
+     - 0
+     - 0
+     - 10,826
+     - :doc:`022_change_signoff_trial`
