@@ -348,12 +348,118 @@ the check fails on each with its own message.
 Metal-only changes
 ------------------
 
-Release 1.1 readies the block for a later release that changes its function
-in the metal and via layers alone. Your change is judged against this
-release's final database, which ``make final`` rebuilds from this release's
-commit at the default of 8 layout threads (``LAYOUT_THREADS``). The layout
-repeats exactly at a fixed thread count, so keep that default to get the
-same database.
+Release 1.1 readied the block for releases that change its function in the
+metal and via layers alone, and release 1.2 is the first. A metal change is
+judged against release 1.1's final database, which ``make final`` rebuilds
+from the committed RTL, constraints and flow at the default of 8 layout
+threads (``LAYOUT_THREADS``). The layout repeats exactly at a fixed thread
+count, and ``eco/base.sha256`` holds the digest of that database's final
+DEF and netlist, which the change stage checks before it starts.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 lets a counter that is cleared in a clock in which it counts
+restart at that clock's count (interface document, section *Where requests
+meet*) and sets the release byte to 0x03. It uses 13 spares beside the
+register block, moves release bit 0 to its tie-high cell, and reroutes the
+changed nets on M2 to M7. No cell is added, removed, moved or resized, and
+M8 and M9 are untouched.
+
+================================ ================================================
+Spares                           Role
+================================ ================================================
+``spare_c20_oai21_0``            ``MESHLETS`` restart, ``clear | ~q``
+``spare_c09_oai21_0``            ``BEATS`` restart
+``spare_c08_oai21_0``            ``CREDIT_WAIT`` restart
+``spare_c09_nor2_1``,            ``TRIANGLES`` restart, ``clear & ~reset``, from
+``spare_c09_inv_2``              its enable and the inverted reset
+``spare_c09_ao22_0``             ``TRIANGLES`` bit 2 next state
+``spare_c20_ao22_0``,            ``TRIANGLES`` bit 3 next state, with the count's
+``spare_c20_inv_0``              inverter
+``spare_c09_aoi21_0``,           ``TRIANGLES`` bit 1 next state and its output
+``spare_c09_inv_0``,             inverter, with the count's inverter
+``spare_c09_inv_1``
+``spare_c20_aoi21_0``,           ``TRIANGLES`` bit 0 next state and its output
+``spare_c20_inv_1``              inverter
+================================ ================================================
+
+The single-bit counters' AO32 that selects bit 0's next state is rewired,
+so those paths gain no stage. The change stage writes this list, with each
+spare's distance from its register, to
+``build/meshlet_decoder/change/meshlet_decoder.rpt``.
+
+What the chip takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================== ===========================================
+View                           Release 1.2 against release 1.1
+============================== ===========================================
+GDS                            take again: metal and vias of the changed
+                               nets
+netlists (with and without     take again: the new connections of the
+supplies)                      spares, the AO32 cells and the release bit
+timing models, three corners   take again: 178 arcs moved, by up to 9.5 ps
+                               (``s_axi_wstrb[2]`` at SS), the rest by
+                               less than 2.4 ps
+parasitics, three corners      take again: the changed nets and their
+                               neighbours
+LEF abstract                   stays: equal byte for byte, since no pin,
+                               obstruction or cover changes
+pin order                      stays
+constraints of both modes      stay: equal byte for byte
+============================== ===========================================
+
+The abstract covers the L on every layer and leaves windows only in front
+of the pins, and the change's wires all lie inside the block, far from any
+pin window. The figures compare the views that ``make views`` wrote from
+the two final databases in run 22.
+
+Making a metal change
+~~~~~~~~~~~~~~~~~~~~~
+
+A change takes these steps, as release 1.2 took them:
+
+1. Leave ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and ``flow/`` as
+   they are, so that ``make final`` still rebuilds release 1.1.
+2. Write the RTL and bench change as a patch in ``eco/``
+   (``eco/release_1_2.patch``), with ``REVISION`` and ``ID_VALUE`` set to
+   the new number. ``make eco-source`` applies it to a copy of the
+   sources, whose design file names the copy's files, and ``make
+   eco-synth`` synthesizes the patched RTL, the golden source of the
+   equivalence checks.
+3. Script the change as a stage on the final database (``eco/change.tcl``,
+   with ``eco/change_points.tcl`` and ``eco/settings.tcl``). It finds
+   registers by instance name and nets by tracing from named registers,
+   picks spares with the spare finder (``scripts/spare_cells.tcl``), clears
+   ``dont_touch`` on what it rewires (the database refuses otherwise,
+   ODB-0370), starts an incremental global route, wires the spares,
+   destroys the wires of each net whose pins changed, ends the incremental
+   global route, runs the detailed router, and sets ``dont_touch`` again.
+4. ``make change`` checks the base against ``eco/base.sha256``, times the
+   change's points before and after it in both modes
+   (``timing_func.rpt``, ``timing_shift.rpt``), runs the stage, writes the
+   GDS, and fails unless the stage's used spares equal
+   ``eco/used_spares.txt``.
+5. Sign the change off with its own configuration
+   (``signoff/meshlet_decoder_1_2.toml``), which includes the same locked
+   limits, names the patched copy's design and synthesis netlist and the
+   change's layout, and has a ``[frozen]`` table that starts from release
+   1.1's final DEF::
+
+      [frozen]
+      start = "build/meshlet_decoder/final/meshlet_decoder.def"
+      keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+      layers = ["M8", "M9"]
+
+   with goals of at most 0 on ``cells_added``, ``cells_removed``,
+   ``cells_moved`` and ``cells_resized``. ``make signoff`` runs release
+   1.1's sign-off and this one side by side, then both sets of own checks.
+6. ``make views`` writes the views from the changed database.
+
+A new change starts from release 1.2 in the same way: its base is release
+1.1's database with release 1.2's stage applied, and ``eco/used_spares.txt``
+already lists release 1.2's spares, which the spare finder then skips.
 
 Spare cells
 ~~~~~~~~~~~
@@ -399,44 +505,18 @@ Release number
 The low byte of ``ID`` comes from eight pairs of tie cells,
 ``u_registers.u_revision.g_bit[i].u_tie_high`` and ``u_tie_low``, which
 stand side by side, the tie-high cell on the left. One cell of each pair
-drives its bit and the other is open. To change a bit, move its
-connection from one cell of its pair to the other, a short wire in metal,
-and leave the first one open. ``ID`` then reads the new number. For
-example, 0x03 needs bit 0 moved from its tie-low cell to its tie-high cell.
-``make check-floorplan`` prints the byte that the ties give, and ``make
-spares`` names the driving cell of each bit.
+drives its bit and the other drives a net that nothing reads. To change a
+bit, move its connection from one cell of its pair to the other, a short
+wire in metal, and give the first cell the other's unread net, since
+sign-off's frozen check counts a cell left with no connection as removed.
+``ID`` then reads the new number. Release 1.2 moved bit 0 from its tie-low
+cell to its tie-high cell for 0x03. ``make check-floorplan`` prints the byte
+that the ties give, and ``make spares`` names the driving cell of each bit.
 
 The bench's ``ID_VALUE`` (``tb/meshlet_bench_pkg.sv``) must follow the new
-number, or every bench run fails on the new netlist. Change ``REVISION`` in
-the register block's RTL to match, or the RTL runs fail against the new
-``ID_VALUE``.
-
-Making the change
-~~~~~~~~~~~~~~~~~
-
-The spares, the tie pairs and their nets are ``dont_touch``, and the
-database refuses to disconnect a pin of such a cell (ODB-0370). Clear it on
-the cells and nets that you rewire, and set it again afterwards. Two trial
-changes on the final database of run 17, bit 0 of the release byte moved to
-its tie-high cell, and two spare inverters put in series into a register's
-data input, took these steps in the layout tool: read the final database,
-make the connections, start an incremental global route, destroy the wires
-of each net whose pins changed, end the incremental global route, and run
-the detailed router. Each rerouted its nets with no violation. The
-floorplan check then failed on the used inverters until they were added to
-``eco/used_spares.txt``.
-
-Sign-off's frozen check then compares your layout with this release's. The
-trial used::
-
-   [frozen]
-   start = "build/start.def"
-   keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-
-with ``build/start.def`` a copy of this release's final DEF, and the check
-passed on both. The rest of sign-off was not run on the trial layouts. A real change also needs the GDS, the extraction and the whole
-sign-off, and ``REVISION`` in the RTL and ``ID_VALUE`` in the bench set to
-the new number.
+number, or every bench run fails on the new netlist, and ``REVISION`` in the
+register block's RTL must match it, or the RTL runs fail. Both belong in the
+change's patch.
 
 Hold margin
 ~~~~~~~~~~~

@@ -184,6 +184,16 @@ Check               Result
 ``reset-x`` netlist the same reset check on the routed netlist of run 17
 =================== ===========================================================
 
+Release 1.2 has own checks of its own (``make change-own-checks``): the
+reset check on the patched RTL and on the changed netlist, scan shift and
+its bad case on the changed netlist, the floorplan check on the changed
+layout with ``eco/used_spares.txt`` (13 used, byte 0x03), the patched
+bench's ``gather_latency``, ``workload`` and ``registers`` runs on the
+changed netlist, and ``make counter-clear-1-1``, which must see the new test
+fail with a counter's message on release 1.1's RTL and routed netlist. The
+floorplan check of release 1.1's layout then takes an empty used list, so
+that every spare must be free there. All passed in runs 22 and 23.
+
 ``make signoff`` runs all of them after the sign-off command, and every one
 passed in run 17, as in runs 9 and 11 (run 10 stopped before its own checks
 ran). Runs 9 and 11 predate release 1.1, so they had no spare or revision
@@ -210,7 +220,7 @@ register farthest from a cluster's centre and fails if it lies more than
 The ``revision`` item checks that each of the eight bits has one tie-high
 and one tie-low cell, fixed and abutting in one row, and that exactly one
 of them drives loads. It prints the byte that they give (0x02 in release
-1.1).
+1.1, 0x03 on release 1.2's changed layout).
 
 ``make check-floorplan-cases`` runs the check on copies of the placed
 layout, each edited by one of the thirteen cases in
