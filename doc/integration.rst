@@ -5,8 +5,10 @@ The decoder is one flat hard block, ``meshlet_decoder``, shaped as an L
 whose notch holds primitive setup. This note gives what the chip level must
 provide and what it can rely on. Ports, registers and cycle counts are in
 the interface document (*Meshlet index decoder interface*). Figures come
-from run 17, the release run of release 1.1, whose final layout the
-hand-off views are built from.
+from run 23, the release run of release 1.2, whose changed layout the
+hand-off views are built from, or from run 17, the release run of release
+1.1, where the text says so. Release 1.2 changes only metal and vias, so the
+outline, pins, clock trees and grid are release 1.1's.
 
 Outline and notch
 -----------------
@@ -199,21 +201,21 @@ Margins to watch
 ----------------
 
 The port budgets count from the mean clock arrival at the block's
-registers. At SS in run 17, the port register whose clock arrives furthest
+registers. At SS in run 23, the port register whose clock arrives furthest
 from that mean (``u_fill.line_data[252]``, which captures
 ``l2_rsp_data[252]``) is 13.0 ps from it, against the 44.4 ps that sign-off
 allows.
 
 Hold at the fast corner is the thin margin, and it will move with the next
-layout. Sign-off read in run 17:
+layout. Sign-off read in run 23, on release 1.2:
 
 ==================== ======== ========================================================================
 Check                Margin   Worst place
 ==================== ======== ========================================================================
-setup at SS          +17.0 ps ``u_axi.request_address_q[6]`` to ``u_registers.register_read_data[7]``,
+setup at SS          +17.2 ps ``u_axi.request_address_q[6]`` to ``u_registers.register_read_data[7]``,
                               a path from ``axi_clk`` to ``clk``
-hold at SS           +30.9 ps ``l2_rsp_data[468]`` to ``u_fill.line_data[468]``
-hold at FF           +12.6 ps ``l2_rsp_data[468]`` to ``u_fill.line_data[468]``
+hold at SS           +30.4 ps ``l2_rsp_data[468]`` to ``u_fill.line_data[468]``
+hold at FF           +12.8 ps ``l2_rsp_data[468]`` to ``u_fill.line_data[468]``
 static drop, VDD     2.04%    bank 1, against the limit of 3%
 static drop, VSS     1.94%    bank 8, against the limit of 3%
 ==================== ======== ========================================================================
@@ -402,8 +404,9 @@ supplies)                      spares, the AO32 cells and the release bit
 timing models, three corners   take again: 178 arcs moved, by up to 9.5 ps
                                (``s_axi_wstrb[2]`` at SS), the rest by
                                less than 2.4 ps
-parasitics, three corners      take again: the changed nets and their
-                               neighbours
+parasitics, three corners      take again: 13 new nets, and 1,016 nets
+                               whose capacitance changed, the changed
+                               nets and those beside the new wires
 LEF abstract                   stays: equal byte for byte, since no pin,
                                obstruction or cover changes
 pin order                      stays
@@ -412,8 +415,8 @@ constraints of both modes      stay: equal byte for byte
 
 The abstract covers the L on every layer and leaves windows only in front
 of the pins, and the change's wires all lie inside the block, far from any
-pin window. The figures compare the views that ``make views`` wrote from
-the two final databases in run 22.
+pin window. The figures compare release 1.2's views from run 23 with
+release 1.1's from run 20's build, both written by ``make views``.
 
 Making a metal change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -525,8 +528,9 @@ The route stage repairs hold with a margin for each path group (between
 registers, into the macros, and between the two clocks), each set so that
 sign-off reads at least 8 ps of hold at FF and SS. In run 17 the least
 hold that sign-off read at the two corners was +12.6 ps at FF, in the
-functional and shift modes alike (+30.9 ps at SS). Your change starts
-from that margin, so time it at FF and SS in both modes. The final stage
-also reports scan shift hold on extracted wires
+functional and shift modes alike (+30.9 ps at SS), and +12.8 ps at FF
+(+30.4 ps at SS) on release 1.2 in run 23. Your change starts from that
+margin, so time it at FF and SS in both modes, as the change stage does at
+its points. The final stage also reports scan shift hold on extracted wires
 (``build/meshlet_decoder/final/shift_hold.rpt``), because the layout flow
 times only the functional constraints.

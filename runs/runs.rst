@@ -244,3 +244,13 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,826
      - :doc:`022_change_signoff_trial`
+   * - 23
+     - aaeffb9 (clean checkout, release 1.2)
+     - release 1.1 rebuilt and signed off, change stage, change SIGNOFF PASS and release bars, own checks, views
+     - +17.2 (sign-off)
+     - 0
+     - +12.8 at FF
+     - 0
+     - 0
+     - 10,826
+     - :doc:`023_release`

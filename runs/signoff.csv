@@ -16,3 +16,20 @@ meshlet_decoder,setup_slack_ns,0.017019
 meshlet_decoder,synth_cells,51484
 meshlet_decoder,timed_endpoints,61846
 meshlet_decoder,wire_length_um,879033
+meshlet_decoder_1_2,bench_cycles,1984
+meshlet_decoder_1_2,bench_gather_latency_cycles,6
+meshlet_decoder_1_2,bench_gather_latency_spread_cycles,0
+meshlet_decoder_1_2,bench_triangles_per_lane_clock,0.968
+meshlet_decoder_1_2,cell_area_um2,10825.8
+meshlet_decoder_1_2,core_area_um2,46294.4
+meshlet_decoder_1_2,die_area_um2,46294.4
+meshlet_decoder_1_2,excepted_endpoints,4
+meshlet_decoder_1_2,exceptions,7
+meshlet_decoder_1_2,hold_slack_ns,0.012828
+meshlet_decoder_1_2,max_delays_ns,2.664
+meshlet_decoder_1_2,period_ns,0.888
+meshlet_decoder_1_2,power_mw,181.121
+meshlet_decoder_1_2,setup_slack_ns,0.017191
+meshlet_decoder_1_2,synth_cells,51519
+meshlet_decoder_1_2,timed_endpoints,61846
+meshlet_decoder_1_2,wire_length_um,879422

@@ -23,7 +23,7 @@ placed cells as a grey density. `make readme-picture` draws it with
 |---|---|---|---|
 | 1.0 | 1cde82b | 11 | SIGNOFF PASS (29 checks), and SIGNOFF PASS under the release bars (30 checks) |
 | 1.1 | 09dff14 | 17 | SIGNOFF PASS (29 checks), and SIGNOFF PASS under the release bars (30 checks) |
-| 1.2 | aaeffb9 | 23 | release 1.1 rebuilt: SIGNOFF PASS (30 checks, equal to run 17's record); the metal change: SIGNOFF PASS (30 checks), and SIGNOFF PASS under the release bars (31 checks) |
+| 1.2 | aaeffb9 | 23 | release 1.1 rebuilt: SIGNOFF PASS (29 checks, its record rows unchanged); the metal change: SIGNOFF PASS (29 checks), and SIGNOFF PASS under the release bars (30 checks, record 19 of 19) |
 
 A release is named by its commit. The repository holds no tags. The rest
 of this README describes release 1.2.
@@ -64,16 +64,17 @@ the clock trees are release 1.1's.
 
 Run 23 built it from a clean checkout of commit aaeffb9 in an empty build
 folder. `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1 and
-signed it off with its own configuration (SIGNOFF PASS, 30 checks, every
-figure equal to run 17's record), ran the change stage and signed the
-change off beside it (SIGNOFF PASS, 30 checks), and ran both sets of own
-checks, all of which passed. `make views` wrote the hand-off views from the
+signed it off with its own configuration (SIGNOFF PASS, 29 checks; its 17
+record rows came out unchanged, digit for digit), ran the change stage and
+signed the change off beside it (SIGNOFF PASS, 29 checks, the frozen check
+among them), and ran both sets of own checks, all of which passed. `make views` wrote the hand-off views from the
 changed database and their check passed. The change's sign-off then ran
 again on the same build with `--release`, the release bars under which
-nothing may be open, and gave SIGNOFF PASS with 31 checks, its figures
+nothing may be open, and gave SIGNOFF PASS with 30 checks, its figures
 compared with the record. `runs/signoff.csv` is that run's record, with
 rows for both configurations, and the figures in this README come from it.
-The run took 95 minutes. Nothing is pending in `signoff/pending`.
+The run took 85 minutes, 52 of them for `make signoff`. Nothing is pending
+in `signoff/pending`.
 
 The LEF abstract, the pin order and both constraint files are release
 1.1's, byte for byte. Take the GDS, netlists, timing models and parasitics
@@ -179,7 +180,9 @@ It runs the sign-off command's bench, coverage and mutant checks on the
 RTL, the bench on release 1.2's patched RTL, the four-state reset check, the synthesis bad case, synthesis, floorplan and placement, the
 equivalence of the placed netlist with the RTL, the early sign-off of the
 placed layout in both modes, and the floorplan and scan checks with their
-bad-input cases.
+bad-input cases. From a clean checkout of commit 739c25a with an empty
+`HOME`, `.ci/run` passed in 13 minutes here while run 23 shared the
+machine (CI aims at 20).
 
 Other targets:
 
