@@ -194,6 +194,16 @@ fail with a counter's message on release 1.1's RTL and routed netlist. The
 floorplan check of release 1.1's layout then takes an empty used list, so
 that every spare must be free there. All passed in runs 22 and 23.
 
+Each of release 1.2's own checks was seen to fail on a bad input once.
+With one digit of ``eco/base.sha256`` changed, ``make change-base`` (the
+change stage's first step) stops with
+``build/meshlet_decoder/final/meshlet_decoder.def: FAILED``. Given release
+1.2's netlist, ``make counter-clear-1-1`` fails, since the test there fails
+only on ``ID`` (``BENCH FAIL: ID reads 4d494403``) and not on a counter.
+``make change`` failed on its first tries, while ``eco/used_spares.txt``
+did not yet list the stage's spares, and the floorplan check fails on a
+used spare that is not listed (run 19).
+
 ``make signoff`` runs all of them after the sign-off command, and every one
 passed in run 17, as in runs 9 and 11 (run 10 stopped before its own checks
 ran). Runs 9 and 11 predate release 1.1, so they had no spare or revision
