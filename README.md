@@ -67,8 +67,9 @@ folder. `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1 and
 signed it off with its own configuration (SIGNOFF PASS, 29 checks; its 17
 record rows came out unchanged, digit for digit), ran the change stage and
 signed the change off beside it (SIGNOFF PASS, 29 checks, the frozen check
-among them), and ran both sets of own checks, all of which passed. `make views` wrote the hand-off views from the
-changed database and their check passed. The change's sign-off then ran
+among them), and ran both sets of own checks, all of which passed. `make
+views` wrote the hand-off views from the changed database and their check
+passed. The change's sign-off then ran
 again on the same build with `--release`, the release bars under which
 nothing may be open, and gave SIGNOFF PASS with 30 checks, its figures
 compared with the record. `runs/signoff.csv` is that run's record, with
@@ -93,6 +94,18 @@ Still open, and worth knowing before you change the layout:
   66.8 um, because the pin placer assigns the side pins from the netlist,
   which the revision byte changed (run 18 could not keep release 1.0's
   pins). Release 1.2 keeps release 1.1's pins.
+- The change's `TRIANGLES` inputs are now the block's second and fourth
+  worst setup paths at SS (+18.95 and +28.50 ps), behind release 1.1's
+  worst path. A further metal change near the register block has little
+  setup to spend there.
+- The change stage finds its points by tracing the gate shapes that
+  synthesis gave release 1.1's counters (an AO32 fed by two OA211 enables,
+  an OA21 enable for `TRIANGLES`). On another netlist it stops with the
+  shape it missed rather than guess. Its router also moved 16 neighbouring
+  nets, which the frozen check counts as rerouted (63 in all).
+- The change's sign-off configuration lists no planted fault, so its
+  faults check is not applicable; release 1.1's configuration keeps its
+  fault of the four-state reset check.
 - The new test sweeps a core reset over nine clock offsets around a
   counter clear, but at the ports a reset, a clear and a count cannot meet
   in one clock, because the register request is held off from the
