@@ -193,9 +193,8 @@ It runs the sign-off command's bench, coverage and mutant checks on the
 RTL, the bench on release 1.2's patched RTL, the four-state reset check, the synthesis bad case, synthesis, floorplan and placement, the
 equivalence of the placed netlist with the RTL, the early sign-off of the
 placed layout in both modes, and the floorplan and scan checks with their
-bad-input cases. From a clean checkout of commit 35b722f with an empty
-`HOME`, `.ci/run` passed in 13 minutes here while run 23 shared the
-machine (CI aims at 20).
+bad-input cases. From a clean checkout of commit 48ceb99 with an empty
+`HOME`, `.ci/run` passed in 12 minutes here (CI aims at 20).
 
 Other targets:
 
