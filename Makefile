@@ -35,15 +35,11 @@ endif
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
 
-# Continuous integration: bench and mutants, the bench on release 1.2's patched RTL, the flow
-# through placement, equivalence of the placed netlist, the early sign-off and the floorplan checks
+# Continuous integration: bench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan checks
 CI_PLACED := $(BUILD_DIR)/place/place
 ci:
 	@echo "ci: bench, coverage and mutants on the RTL"
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	@echo "ci: release 1.2's patch, and the bench on the patched RTL"
-	$(MAKE) eco-source
-	signoff run signoff/$(DESIGN)_1_2.toml --only lock,design,bench --out build/signoff/ci-change
 	@echo "ci: four-state reset check"
 	$(MAKE) reset-x
 	@echo "ci: synthesis check cases"
@@ -58,86 +54,22 @@ ci:
 	$(MAKE) check-floorplan CHECK_DEF=$(CI_PLACED).def
 	$(MAKE) check-floorplan-cases CHECK_DEF=$(CI_PLACED).def
 
-# Release 1.2 sources: release 1.1's RTL, model and bench with the change's patch applied, in a
-# copy whose design file names the copy's files
-# rtl/, tb/ and model/ stay as in release 1.1, so that make final rebuilds its base layers.
-ECO_PATCH := eco/release_1_2.patch
-ECO_SOURCE := $(BUILD_DIR)/eco/source
-ECO_SYNTH_DIR := $(BUILD_DIR)/eco/synth
-ECO_DESIGN := $(ECO_SOURCE)/design.json
-ECO_RTL_FILES := $$(sort $$(wildcard $(ECO_SOURCE)/rtl/*.sv))
-ECO_SOURCE_INPUTS := design.json $(ECO_PATCH) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v)
-
-.PHONY: eco-source eco-synth change-signoff change-own-checks
-eco-source: $(ECO_DESIGN)
-
-$(ECO_DESIGN): $(ECO_SOURCE_INPUTS)
-	@rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new
-	@cp -r rtl model tb design.json $(ECO_SOURCE).new/
-	patch -d $(ECO_SOURCE).new -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + '/'; \
-	  d['files'] = [p + f for f in d['files']]; d['bench']['files'] = [p + f for f in d['bench']['files']]; \
-	  json.dump(d, open(sys.argv[1], 'w'), indent=2)" $(ECO_SOURCE).new/design.json $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/ && rm -rf $(ECO_SOURCE).new
-	@touch $@
-	@echo "eco-source: $(ECO_PATCH) applied in $(ECO_SOURCE)"
-
-# Synthesis of the patched RTL, the netlist that the change is proved equal to
-eco-synth: eco-source
-	$(MAKE) synth RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	  SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v
-
-# Sign-off of the whole block: the flow to GDS and release 1.1's sign-off, and beside it the change
-# stage and release 1.2's sign-off, which does not lay the block out again; then the project's own
-# checks on both layouts and netlists, and the worst setup paths of each for the run record
-# A whole run is compared with the figures in runs/signoff.csv, where each configuration has rows
-# of its own; give SIGNOFF_FLAGS=--record to write them anew after a change that moves them. The
-# own checks run even when sign-off fails, and the target then fails with its status.
+# Sign-off of the whole block: the flow to GDS, sign-off compared with the figures in
+# runs/signoff.csv (give SIGNOFF_FLAGS=--record to write them anew after a change that moves
+# them), then the project's own checks and the worst setup paths for the run record. The own
+# checks run even when sign-off fails, and the target then fails with its status.
 FINAL_BASE := $(BUILD_DIR)/final/$(DESIGN)
-CHANGE_BASE := $(BUILD_DIR)/change/$(DESIGN)
-CHANGE_NAME := $(DESIGN)_1_2
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	echo "signoff: release 1.1 in the background, log in $(BUILD_DIR)/signoff_1_1.log"; \
-	{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) \
-	    > $(BUILD_DIR)/signoff_1_1.log 2>&1; echo $$? > $(BUILD_DIR)/signoff_1_1.status; } & \
-	$(MAKE) change-signoff || status=1; \
-	wait; \
-	tail -n 40 $(BUILD_DIR)/signoff_1_1.log; \
-	[ "$$(cat $(BUILD_DIR)/signoff_1_1.status)" = 0 ] || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) change-own-checks || status=1; \
 	$(MAKE) worst-paths | tee $(BUILD_DIR)/worst_paths.rpt || status=1; \
-	$(MAKE) worst-paths WORST_LAYOUT=$(CHANGE_BASE).def WORST_SPEF=build/signoff/$(CHANGE_NAME)/parasitics/SS.spef \
-	  | tee $(BUILD_DIR)/change/worst_paths.rpt || status=1; \
 	exit $$status
 
-# Release 1.2's sign-off on the change stage's layout
-change-signoff: eco-synth
-	$(MAKE) change
-	signoff run signoff/$(CHANGE_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(CHANGE_NAME)
-
-# Own checks of release 1.2: the four-state reset check on the patched RTL and the changed netlist,
-# scan shift, the floorplan check with the used spares, the patched bench on the changed netlist,
-# and the new counter test failing on release 1.1
-CHANGE_SIM := SIM_DIR=$(BUILD_DIR)/change/sim
-change-own-checks: eco-source
-	@echo "own checks of release 1.2: reset, scan, floorplan and bench runs on the changed layout"
-	@failed=0; \
-	run() { echo "own check: make $$*"; $(MAKE) "$$@" || { echo "own check failed: make $$*"; failed=$$((failed + 1)); }; }; \
-	run reset-x $(CHANGE_SIM) RTL_FILES='$(ECO_RTL_FILES)'; \
-	run reset-x $(CHANGE_SIM) RESET_X_NETLIST=$(CHANGE_BASE).v; \
-	run scan-shift $(CHANGE_SIM) SCAN_SHIFT_NETLIST=$(CHANGE_BASE).v; \
-	run scan-shift-cases $(CHANGE_SIM) SCAN_SHIFT_NETLIST=$(CHANGE_BASE).v; \
-	run check-floorplan CHECK_DEF=$(CHANGE_BASE).def; \
-	run bench-netlist $(CHANGE_SIM) NETLIST_BENCH_NETLIST=$(CHANGE_BASE).v BENCH_DESIGN=$(ECO_DESIGN); \
-	run counter-clear-1-1; \
-	echo "own checks of release 1.2: $$failed failed"; \
-	[ $$failed -eq 0 ]
-
+# Own checks: the four-state reset check on the RTL and the routed netlist, scan shift, the
+# floorplan check with no spare used, and the bench runs on the routed netlist
 OWN_CHECKS := reset-x \
   "reset-x RESET_X_NETLIST=$(FINAL_BASE).v" \
   "scan-shift SCAN_SHIFT_NETLIST=$(FINAL_BASE).v" \
@@ -182,8 +114,8 @@ worst-paths-cases:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The README's picture: the floorplan of a final layout with the spares that its metal change uses
-PICTURE_DEF ?= $(CHANGE_BASE).def
+# The README's picture: the floorplan of a final layout with the spares that a metal change uses
+PICTURE_DEF ?= $(FINAL_BASE).def
 PICTURE_USED ?= eco/used_spares.txt
 PICTURE_PNG ?= doc/images/layout.png
 readme-picture: $(PICTURE_DEF) $(PICTURE_USED) scripts/layout_picture.py

@@ -35,7 +35,7 @@ module control_registers (
   localparam logic [9:0]  ADDRESS_CREDIT_WAIT = 10'h007;
   localparam logic [9:0]  ADDRESS_SCRATCH = 10'h008;
   localparam logic [23:0] IDENTIFIER = 24'h4D_4944;
-  localparam logic [7:0]  REVISION = 8'h02;
+  localparam logic [7:0]  REVISION = 8'h04;
 
   // Take the layout release from tie cells
   logic [7:0] revision;
@@ -86,7 +86,7 @@ module control_registers (
 
   assign error_new = {error_length, error_index, error_first_code, error_reserved};
 
-  // Let a clear beat a count, and a new error beat its clear
+  // Let a count in the clearing clock restart its counter, and a new error beat its clear
   always_ff @(posedge clk) begin
     if (reset) begin
       enable <= 1'b1;
@@ -104,19 +104,19 @@ module control_registers (
       else
         error <= error | error_new;
       if (clear_meshlets)
-        meshlets <= 32'd0;
+        meshlets <= {31'd0, meshlet_sent};
       else if (meshlet_sent)
         meshlets <= meshlets + 32'd1;
       if (clear_triangles)
-        triangles <= 32'd0;
+        triangles <= {28'd0, triangles_sent};
       else if (triangles_sent != 4'd0)
         triangles <= triangles + {28'd0, triangles_sent};
       if (clear_beats)
-        beats <= 32'd0;
+        beats <= {31'd0, beat_sent};
       else if (beat_sent)
         beats <= beats + 32'd1;
       if (clear_credit_wait)
-        credit_waits <= 32'd0;
+        credit_waits <= {31'd0, credit_wait};
       else if (credit_wait)
         credit_waits <= credit_waits + 32'd1;
       if (write_scratch)

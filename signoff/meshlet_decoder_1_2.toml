@@ -1,77 +1,0 @@
-# Meshlet index decoder, release 1.2: sign-off configuration of the metal change
-# The change stage rewires spares on release 1.1's final database; the design file and synthesis
-# netlist are those of the patched copy, so that equivalence, the RTL check, the bench and the
-# gate-level check judge the patched RTL.
-include = "signoff/meshlet_decoder.limits.toml"
-design = "build/meshlet_decoder/eco/source/design.json"
-patience = 3
-
-# axi_clk is clk divided by two outside the block, from the same root
-related_clocks = [["clk", "axi_clk"]]
-
-[files]
-synth = "build/meshlet_decoder/eco/synth/meshlet_decoder.v"
-def = "build/meshlet_decoder/change/meshlet_decoder.def"
-gds = "build/meshlet_decoder/change/meshlet_decoder.gds"
-
-# metal-only: the base layers, placement, clock trees, pins and outline of release 1.1, and the
-# top level's supply layers
-[frozen]
-start = "build/meshlet_decoder/final/meshlet_decoder.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# macros
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
-
-# scan is stitched by the layout flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after global placement"
-
-# reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "each reset pin is sampled only by its own reset synchronizer"
-
-# power feed points: one pair of VDD and VSS bumps every 50 um on M9, each feeding the straps
-# under its 16 um pad; copied from power_sources.toml, which the flow's final stage writes
-[power]
-sources.VDD = [["M9", 29.000, 17.000], ["M9", 29.000, 21.000], ["M9", 29.000, 25.000], ["M9", 29.000, 29.000], ["M9", 29.000, 33.000], ["M9", 21.000, 17.000], ["M9", 21.000, 21.000], ["M9", 21.000, 25.000], ["M9", 21.000, 29.000], ["M9", 21.000, 33.000], ["M9", 77.000, 17.000], ["M9", 77.000, 21.000], ["M9", 77.000, 25.000], ["M9", 77.000, 29.000], ["M9", 77.000, 33.000], ["M9", 69.000, 17.000], ["M9", 69.000, 21.000], ["M9", 69.000, 25.000], ["M9", 69.000, 29.000], ["M9", 69.000, 33.000], ["M9", 133.000, 17.000], ["M9", 133.000, 21.000], ["M9", 133.000, 25.000], ["M9", 133.000, 29.000], ["M9", 133.000, 33.000], ["M9", 125.000, 17.000], ["M9", 125.000, 21.000], ["M9", 125.000, 25.000], ["M9", 125.000, 29.000], ["M9", 125.000, 33.000], ["M9", 117.000, 17.000], ["M9", 117.000, 21.000], ["M9", 117.000, 25.000], ["M9", 117.000, 29.000], ["M9", 117.000, 33.000], ["M9", 181.000, 17.000], ["M9", 181.000, 21.000], ["M9", 181.000, 25.000], ["M9", 181.000, 29.000], ["M9", 181.000, 33.000], ["M9", 173.000, 17.000], ["M9", 173.000, 21.000], ["M9", 173.000, 25.000], ["M9", 173.000, 29.000], ["M9", 173.000, 33.000], ["M9", 229.000, 17.000], ["M9", 229.000, 21.000], ["M9", 229.000, 25.000], ["M9", 229.000, 29.000], ["M9", 229.000, 33.000], ["M9", 221.000, 17.000], ["M9", 221.000, 21.000], ["M9", 221.000, 25.000], ["M9", 221.000, 29.000], ["M9", 221.000, 33.000], ["M9", 29.000, 67.000], ["M9", 29.000, 71.000], ["M9", 29.000, 75.000], ["M9", 29.000, 79.000], ["M9", 29.000, 83.000], ["M9", 21.000, 67.000], ["M9", 21.000, 71.000], ["M9", 21.000, 75.000], ["M9", 21.000, 79.000], ["M9", 21.000, 83.000], ["M9", 77.000, 67.000], ["M9", 77.000, 71.000], ["M9", 77.000, 75.000], ["M9", 77.000, 79.000], ["M9", 77.000, 83.000], ["M9", 69.000, 67.000], ["M9", 69.000, 71.000], ["M9", 69.000, 75.000], ["M9", 69.000, 79.000], ["M9", 69.000, 83.000], ["M9", 133.000, 67.000], ["M9", 133.000, 71.000], ["M9", 133.000, 75.000], ["M9", 133.000, 79.000], ["M9", 133.000, 83.000], ["M9", 125.000, 67.000], ["M9", 125.000, 71.000], ["M9", 125.000, 75.000], ["M9", 125.000, 79.000], ["M9", 125.000, 83.000], ["M9", 117.000, 67.000], ["M9", 117.000, 71.000], ["M9", 117.000, 75.000], ["M9", 117.000, 79.000], ["M9", 117.000, 83.000], ["M9", 181.000, 67.000], ["M9", 181.000, 71.000], ["M9", 181.000, 75.000], ["M9", 181.000, 79.000], ["M9", 181.000, 83.000], ["M9", 173.000, 67.000], ["M9", 173.000, 71.000], ["M9", 173.000, 75.000], ["M9", 173.000, 79.000], ["M9", 173.000, 83.000], ["M9", 229.000, 67.000], ["M9", 229.000, 71.000], ["M9", 229.000, 75.000], ["M9", 229.000, 79.000], ["M9", 229.000, 83.000], ["M9", 221.000, 67.000], ["M9", 221.000, 71.000], ["M9", 221.000, 75.000], ["M9", 221.000, 79.000], ["M9", 221.000, 83.000], ["M9", 29.000, 117.000], ["M9", 29.000, 121.000], ["M9", 29.000, 125.000], ["M9", 29.000, 129.000], ["M9", 29.000, 133.000], ["M9", 21.000, 117.000], ["M9", 21.000, 121.000], ["M9", 21.000, 125.000], ["M9", 21.000, 129.000], ["M9", 21.000, 133.000], ["M9", 77.000, 117.000], ["M9", 77.000, 121.000], ["M9", 77.000, 125.000], ["M9", 77.000, 129.000], ["M9", 77.000, 133.000], ["M9", 69.000, 117.000], ["M9", 69.000, 121.000], ["M9", 69.000, 125.000], ["M9", 69.000, 129.000], ["M9", 69.000, 133.000], ["M9", 133.000, 117.000], ["M9", 133.000, 121.000], ["M9", 133.000, 125.000], ["M9", 133.000, 129.000], ["M9", 133.000, 133.000], ["M9", 125.000, 117.000], ["M9", 125.000, 121.000], ["M9", 125.000, 125.000], ["M9", 125.000, 129.000], ["M9", 125.000, 133.000], ["M9", 117.000, 117.000], ["M9", 117.000, 121.000], ["M9", 117.000, 125.000], ["M9", 117.000, 129.000], ["M9", 117.000, 133.000]]
-sources.VSS = [["M9", 57.000, 17.000], ["M9", 57.000, 21.000], ["M9", 57.000, 25.000], ["M9", 57.000, 29.000], ["M9", 57.000, 33.000], ["M9", 49.000, 17.000], ["M9", 49.000, 21.000], ["M9", 49.000, 25.000], ["M9", 49.000, 29.000], ["M9", 49.000, 33.000], ["M9", 105.000, 17.000], ["M9", 105.000, 21.000], ["M9", 105.000, 25.000], ["M9", 105.000, 29.000], ["M9", 105.000, 33.000], ["M9", 97.000, 17.000], ["M9", 97.000, 21.000], ["M9", 97.000, 25.000], ["M9", 97.000, 29.000], ["M9", 97.000, 33.000], ["M9", 153.000, 17.000], ["M9", 153.000, 21.000], ["M9", 153.000, 25.000], ["M9", 153.000, 29.000], ["M9", 153.000, 33.000], ["M9", 145.000, 17.000], ["M9", 145.000, 21.000], ["M9", 145.000, 25.000], ["M9", 145.000, 29.000], ["M9", 145.000, 33.000], ["M9", 201.000, 17.000], ["M9", 201.000, 21.000], ["M9", 201.000, 25.000], ["M9", 201.000, 29.000], ["M9", 201.000, 33.000], ["M9", 193.000, 17.000], ["M9", 193.000, 21.000], ["M9", 193.000, 25.000], ["M9", 193.000, 29.000], ["M9", 193.000, 33.000], ["M9", 257.000, 17.000], ["M9", 257.000, 21.000], ["M9", 257.000, 25.000], ["M9", 257.000, 29.000], ["M9", 257.000, 33.000], ["M9", 249.000, 17.000], ["M9", 249.000, 21.000], ["M9", 249.000, 25.000], ["M9", 249.000, 29.000], ["M9", 249.000, 33.000], ["M9", 57.000, 67.000], ["M9", 57.000, 71.000], ["M9", 57.000, 75.000], ["M9", 57.000, 79.000], ["M9", 57.000, 83.000], ["M9", 49.000, 67.000], ["M9", 49.000, 71.000], ["M9", 49.000, 75.000], ["M9", 49.000, 79.000], ["M9", 49.000, 83.000], ["M9", 105.000, 67.000], ["M9", 105.000, 71.000], ["M9", 105.000, 75.000], ["M9", 105.000, 79.000], ["M9", 105.000, 83.000], ["M9", 97.000, 67.000], ["M9", 97.000, 71.000], ["M9", 97.000, 75.000], ["M9", 97.000, 79.000], ["M9", 97.000, 83.000], ["M9", 153.000, 67.000], ["M9", 153.000, 71.000], ["M9", 153.000, 75.000], ["M9", 153.000, 79.000], ["M9", 153.000, 83.000], ["M9", 145.000, 67.000], ["M9", 145.000, 71.000], ["M9", 145.000, 75.000], ["M9", 145.000, 79.000], ["M9", 145.000, 83.000], ["M9", 201.000, 67.000], ["M9", 201.000, 71.000], ["M9", 201.000, 75.000], ["M9", 201.000, 79.000], ["M9", 201.000, 83.000], ["M9", 193.000, 67.000], ["M9", 193.000, 71.000], ["M9", 193.000, 75.000], ["M9", 193.000, 79.000], ["M9", 193.000, 83.000], ["M9", 257.000, 67.000], ["M9", 257.000, 71.000], ["M9", 257.000, 75.000], ["M9", 257.000, 79.000], ["M9", 257.000, 83.000], ["M9", 249.000, 67.000], ["M9", 249.000, 71.000], ["M9", 249.000, 75.000], ["M9", 249.000, 79.000], ["M9", 249.000, 83.000], ["M9", 57.000, 117.000], ["M9", 57.000, 121.000], ["M9", 57.000, 125.000], ["M9", 57.000, 129.000], ["M9", 57.000, 133.000], ["M9", 49.000, 117.000], ["M9", 49.000, 121.000], ["M9", 49.000, 125.000], ["M9", 49.000, 129.000], ["M9", 49.000, 133.000], ["M9", 105.000, 117.000], ["M9", 105.000, 121.000], ["M9", 105.000, 125.000], ["M9", 105.000, 129.000], ["M9", 105.000, 133.000], ["M9", 97.000, 117.000], ["M9", 97.000, 121.000], ["M9", 97.000, 125.000], ["M9", 97.000, 129.000], ["M9", 97.000, 133.000], ["M9", 153.000, 117.000], ["M9", 153.000, 121.000], ["M9", 153.000, 125.000], ["M9", 153.000, 129.000], ["M9", 153.000, 133.000], ["M9", 145.000, 117.000], ["M9", 145.000, 121.000], ["M9", 145.000, 125.000], ["M9", 145.000, 129.000], ["M9", 145.000, 133.000]]
-
-# a metal change adds, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
