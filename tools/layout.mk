@@ -27,7 +27,8 @@ LAYOUT_OPTIONS := $(LAYPNR) $(LAYPNR_FLAGS) platform=$(PLATFORM_DIR)
 
 # Scripts that each stage runs
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/spares.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl $(FLOW_COMMON)
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/spares.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pins.tsv flow/grid.tcl \
+  $(FLOW_COMMON)
 PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
 CTS_SCRIPTS := flow/cts.tcl flow/spares.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
 ROUTE_SCRIPTS := flow/route.tcl flow/route_repair.tcl $(FLOW_COMMON)
@@ -150,68 +151,6 @@ $(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/sources.sha256
 	  || { tail -n 20 $(@D)/power_sources.log; exit 1; }
 	@grep "^power:" $(@D)/power_sources.log
 
-# Release 1.2: the change of the metal layers on release 1.1's final database
-# The stage stops when the rebuilt base differs from the digest of release 1.1's final DEF and
-# netlist. Timing at the change's points is read before and after the change in each mode, in a
-# session each, and the stage itself reads the slacks from before.
-CHANGE_DIR := $(BUILD_DIR)/change
-CHANGE_DIGEST := eco/base.sha256
-CHANGE_SCRIPTS := eco/change.tcl eco/change_timing.tcl eco/change_points.tcl eco/settings.tcl \
-  scripts/spare_cells.tcl $(FLOW_COMMON)
-CHANGE_INPUTS := $(FINAL_DIR)/$(DESIGN).odb $(CHANGE_DIGEST) $(SDC_FUNC) $(SDC_SHIFT) $(CHANGE_SCRIPTS)
-CHANGE_GDS_INPUTS := $(CHANGE_DIR)/$(DESIGN).def flow/stream.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
-
-.PHONY: change change-base base-digest
-change: $(CHANGE_DIR)/$(DESIGN).odb $(CHANGE_DIR)/$(DESIGN).gds
-	@grep -v '^#' $(CHANGE_DIR)/used_spares.txt | cmp -s - <(grep -v '^#' eco/used_spares.txt | grep .) \
-	  || { echo "change: the spares used differ from eco/used_spares.txt; the stage's list is $(CHANGE_DIR)/used_spares.txt" >&2; exit 1; }
-	@echo "change: the spares used are those that eco/used_spares.txt lists"
-
-$(CHANGE_DIR)/inputs.sha256: $(CHANGE_INPUTS) FORCE
-	$(call content_stamp,$(CHANGE_INPUTS),$(LAYOUT_OPTIONS))
-
-$(CHANGE_DIR)/gds.sha256: $(CHANGE_GDS_INPUTS) FORCE
-	$(call content_stamp,$(CHANGE_GDS_INPUTS),$(KLAYOUT) empty=$(GDS_EMPTY))
-
-# Compare the rebuilt base with release 1.1, or write the digest anew from a base that sign-off
-# has shown equal to release 1.1's record
-change-base:
-	@sha256sum --check --quiet $(CHANGE_DIGEST) \
-	  || { echo "change: the rebuilt base differs from release 1.1's in the file named above" >&2; exit 1; }
-	@echo "change: the rebuilt base equals release 1.1's ($(CHANGE_DIGEST))"
-
-base-digest:
-	@{ echo "# Release 1.1's final DEF and netlist, written by make base-digest"; \
-	  sha256sum $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v; } > $(CHANGE_DIGEST)
-	@cat $(CHANGE_DIGEST)
-
-# Time the change's points: $(call change_timing,when,mode,database,sdc,extra variables)
-define change_timing
-	$(call run_stage,timing_$(1)_$(2),eco/change_timing.tcl,INPUT_DB=$(3) SDC_FILE=$(4) CHANGE_MODE=$(2) \
-	  CHANGE_WHEN=$(1) CHANGE_POINTS=$(CHANGE_DIR)/points.tcl CHANGE_TIMING=$(CHANGE_DIR)/timing_$(1)_$(2).tsv $(5))
-endef
-
-$(CHANGE_DIR)/$(DESIGN).odb: $(CHANGE_DIR)/inputs.sha256
-	@$(MAKE) --no-print-directory change-base
-	$(call change_timing,before,func,$(FINAL_DIR)/$(DESIGN).odb,$(SDC_FUNC),CHANGE_FIND=1)
-	$(call change_timing,before,shift,$(FINAL_DIR)/$(DESIGN).odb,$(SDC_SHIFT))
-	$(call run_stage,$(DESIGN),eco/change.tcl,INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb CHANGE_POINTS=$(CHANGE_DIR)/points.tcl \
-	  CHANGE_TIMING_BEFORE=$(CHANGE_DIR)/timing_before_func.tsv)
-	$(call change_timing,after,func,$@,$(SDC_FUNC),CHANGE_TIMING_BEFORE=$(CHANGE_DIR)/timing_before_func.tsv \
-	  CHANGE_SUMMARY=$(CHANGE_DIR)/timing_func.rpt)
-	$(call change_timing,after,shift,$@,$(SDC_SHIFT),CHANGE_TIMING_BEFORE=$(CHANGE_DIR)/timing_before_shift.tsv \
-	  CHANGE_SUMMARY=$(CHANGE_DIR)/timing_shift.rpt)
-	@cat $(CHANGE_DIR)/timing_func.rpt $(CHANGE_DIR)/timing_shift.rpt
-
-$(CHANGE_DIR)/$(DESIGN).def: $(CHANGE_DIR)/$(DESIGN).odb
-
-$(CHANGE_DIR)/$(DESIGN).gds: $(CHANGE_DIR)/gds.sha256
-	@echo "stream: KLayout, log in $(@D)/stream.log"
-	$(KLAYOUT) -zz -rd layout_def=$(CHANGE_DIR)/$(DESIGN).def -rd tech=$(GDS_TECH) -rd lefs="$(GDS_LEFS)" \
-	  -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd out=$@ -r flow/stream.py > $(@D)/stream.log 2>&1 \
-	  || { tail -n 20 $(@D)/stream.log; exit 1; }
-	@tail -n 1 $(@D)/stream.log
-
 # ECO on the placed design: make eco ECO_EDITS=file.tcl
 ECO_EDITS ?=
 eco: $(PLACE_DIR)/place.odb
@@ -300,11 +239,9 @@ check-clock-ports-cases: $(CLOCK_CHECK_DB)
 # The views are taken from the final database as it stands. Its stage stamps hold the thread
 # count, so a prerequisite on it would lay out the whole block again under another
 # LAYOUT_THREADS. Build it with make final (or make signoff) first.
-# Release 1.2's views come from the change stage; give VIEWS_STAGE_DIR=$(FINAL_DIR) and another
-# VIEWS_DIR for release 1.1's.
 VIEW_CORNERS ?= slow typical fast
 VIEWS_DIR := $(BUILD_DIR)/views
-VIEWS_STAGE_DIR ?= $(CHANGE_DIR)
+VIEWS_STAGE_DIR ?= $(FINAL_DIR)
 VIEWS_DB := $(VIEWS_STAGE_DIR)/$(DESIGN).odb
 VIEWS_GDS_SOURCE := $(VIEWS_STAGE_DIR)/$(DESIGN).gds
 VIEWS_FIRST := $(firstword $(VIEW_CORNERS))

@@ -94,37 +94,3 @@ bench-netlist: $(SCAN_SHIFT_DIR)/cells.v
 	  grep -q "^BENCH PASS" $(NETLIST_BENCH_DIR)/$$run.log || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
-
-# The new counter test of release 1.2 must fail by its own check on release 1.1's RTL and routed
-# netlist, with the patched bench set back to release 1.1's identifier
-COUNTER_CLEAR_DIR := $(BUILD_DIR)/eco/counter_clear_1_1
-COUNTER_CLEAR_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
-COUNTER_CLEAR_EXPECT := BENCH FAIL: (MESHLETS|TRIANGLES|BEATS|CREDIT_WAIT) reads
-COUNTER_CLEAR_BENCH = $(subst $(ECO_SOURCE)/tb/meshlet_bench_pkg.sv,$(COUNTER_CLEAR_DIR)/meshlet_bench_pkg.sv,$(BENCH_FILES))
-
-.PHONY: counter-clear-1-1
-counter-clear-1-1: BENCH_DESIGN = $(ECO_DESIGN)
-counter-clear-1-1: $(SCAN_SHIFT_DIR)/cells.v eco-source
-	@test -f $(COUNTER_CLEAR_NETLIST) || { echo "counter-clear-1-1: no netlist $(COUNTER_CLEAR_NETLIST)" >&2; exit 1; }
-	@rm -rf $(COUNTER_CLEAR_DIR) && mkdir -p $(COUNTER_CLEAR_DIR)
-	@sed "s/32'h4D49_4403/32'h4D49_4402/" $(ECO_SOURCE)/tb/meshlet_bench_pkg.sv > $(COUNTER_CLEAR_DIR)/meshlet_bench_pkg.sv
-	@grep -q "32'h4D49_4402" $(COUNTER_CLEAR_DIR)/meshlet_bench_pkg.sv \
-	  || { echo "counter-clear-1-1: no ID_VALUE in the patched bench" >&2; exit 1; }
-	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(COUNTER_CLEAR_BENCH) > $(COUNTER_CLEAR_DIR)/rtl.f
-	@printf '%s\n' $(COUNTER_CLEAR_NETLIST) $(SCAN_SHIFT_DIR)/cells.v $(SIM_CELL_FILES) $(COUNTER_CLEAR_BENCH) \
-	  > $(COUNTER_CLEAR_DIR)/netlist.f
-	@failed=0; \
-	for view in rtl netlist; do \
-	  echo "counter-clear-1-1: +test=counter_clear on release 1.1's $$view"; \
-	  $(POPPY) sim -f $(COUNTER_CLEAR_DIR)/$$view.f --top meshlet_decoder_tb --seed 1 +test=counter_clear +period_ns=0.888 \
-	    > $(COUNTER_CLEAR_DIR)/$$view.log 2>&1; \
-	  grep -h "BENCH" $(COUNTER_CLEAR_DIR)/$$view.log | head -n 3; \
-	  if grep -q -E "$(COUNTER_CLEAR_EXPECT)" $(COUNTER_CLEAR_DIR)/$$view.log && ! grep -q "^BENCH PASS" $(COUNTER_CLEAR_DIR)/$$view.log \
-	    && ! grep -q "ID reads" $(COUNTER_CLEAR_DIR)/$$view.log; then \
-	    echo "counter-clear-1-1: failed on the $$view by its own check, as it must"; \
-	  else \
-	    echo "counter-clear-1-1: the $$view did not fail with a counter message (see $(COUNTER_CLEAR_DIR)/$$view.log)"; \
-	    failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	test $$failed -eq 0
