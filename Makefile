@@ -15,7 +15,7 @@ LANES ?=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order \
+.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order pin-list \
   readme-picture spares spare-nearest clean
 all: synth
 
@@ -131,6 +131,15 @@ pin-order:
 	  PIN_ORDER_RUN="run $(PIN_ORDER_RUN)" $(OPENROAD) -no_init -no_splash -exit scripts/pin_order.tcl > $(BUILD_DIR)/pin_order.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/pin_order.log; exit 1; }
 	@tail -n 1 $(BUILD_DIR)/pin_order.log
+
+# Pin list of a released layout, which the floorplan places and the floorplan check compares:
+# make pin-list PIN_LIST_DEF=layout.def PIN_LIST_RELEASE="release 1.2"
+PIN_LIST_DEF ?=
+PIN_LIST_RELEASE ?=
+pin-list:
+	@test -n "$(PIN_LIST_DEF)" -a -n "$(PIN_LIST_RELEASE)" \
+	  || { echo "pin-list: give PIN_LIST_DEF=layout.def and PIN_LIST_RELEASE=\"release N\"" >&2; exit 1; }
+	python3 scripts/pin_list.py $(PIN_LIST_DEF) "$(PIN_LIST_RELEASE)" flow/pins.tsv
 
 # Spare cells by type, arm and cluster, with the revision pairs: make spares SPARES_DEF=layout.def
 # The nearest free spares of a type: make spare-nearest SPARE_TYPE=nand2 SPARE_AT="120 40"

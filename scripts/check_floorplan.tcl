@@ -458,6 +458,61 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins $problems
 
+# Compare the pins with the released list
+# Give CHECK_PIN_LIST another list to compare with
+set problems {}
+set pin_list [file join [file dirname [file dirname [file normalize [info script]]]] flow pins.tsv]
+if {[info exists ::env(CHECK_PIN_LIST)] && $::env(CHECK_PIN_LIST) ne ""} {
+  set pin_list $::env(CHECK_PIN_LIST)
+}
+set listed [dict create]
+if {![file readable $pin_list]} {
+  lappend problems "no pin list $pin_list"
+} else {
+  set stream [open $pin_list]
+  foreach line [split [read $stream] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      lappend problems "unparsed line in $pin_list: $line"
+      continue
+    }
+    dict set listed [lindex $line 0] [lrange $line 1 end]
+  }
+  close $stream
+  if {[dict size $listed] == 0} {
+    lappend problems "$pin_list lists no pin"
+  }
+}
+set compared 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $listed $name]} {
+    lappend problems "port $name is not in the pin list"
+    continue
+  }
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$shapes ne [list [dict get $listed $name]]} {
+    lappend problems "port $name has {$shapes}, the list has {[dict get $listed $name]}"
+  }
+  dict unset listed $name
+  incr compared
+}
+foreach name [dict keys $listed] {
+  lappend problems "listed port $name is not in the layout"
+}
+puts "pin list: $compared pins compared with $pin_list"
+verdict pin-list $problems
+
 # Check macro orientation, pairing and places
 # The macros' pins lie on their left edge, so R0 and MX face left and MY and R180 face right.
 set problems {}
