@@ -24,6 +24,14 @@ set_clock_uncertainty -setup 57 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks clk]
 
+# The AXI side loads the request's address, write flag, write data and strobes only at an axi_clk
+# edge before which its request and the core's acknowledge are both low, so the core's access is
+# low at the clk edge that rises with it and no core register takes the new values there. Drop
+# that edge's hold check into the core. Setup to the next clk edge stays single-cycle, and an
+# assertion on the request registers in axi_lite_slave checks the premise in every bench run.
+set handshake_registers [get_cells {u_axi.request_address_q* u_axi.request_write_q* u_axi.write_data\[* u_axi.write_strobe\[*}]
+set_false_path -hold -from $handshake_registers -to [get_clocks clk]
+
 # Scan shifting is off in functional mode, which holds every scan mux and
 # every clock gate's test enable at its functional value.
 set_case_analysis 0 [get_ports scan_en]

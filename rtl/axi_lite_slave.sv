@@ -232,6 +232,13 @@ module axi_lite_slave (
   assign register_write_data = write_data;
   assign register_write_strobe = write_strobe;
 
+  // Check that the request's address and data change only while request and acknowledge are low
+  // The core's access is then low at the clk edge that rises with this edge, so the constraints
+  // drop the hold check of these registers into the core at that edge.
+  assert property (@(posedge axi_clk) disable iff (axi_reset !== 1'b0)
+    (request_q || register_acknowledge) |=> $stable({request_write_q, request_address_q, write_data, write_strobe}))
+    else $error("request address or data changed during an access");
+
   // Check that one access runs at a time
   assert property (@(posedge axi_clk) disable iff (axi_reset !== 1'b0) !(write_response_set && write_response_valid && !write_response_taken));
   assert property (@(posedge axi_clk) disable iff (axi_reset !== 1'b0) !(read_response_set && read_response_valid && !read_response_taken));

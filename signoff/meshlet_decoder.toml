@@ -55,3 +55,10 @@ name = "bvalid_reset_lost"
 patch = "tests/faults/bvalid_reset_lost.patch"
 command = "make reset-x"
 says = "unknown control output"
+
+# the request registers' assertion must catch an address or write flag that changes during an access
+[[fault]]
+name = "request_reloaded"
+patch = "tests/faults/request_reloaded.patch"
+fails = "bench"
+says = "request address or data changed during an access"
