@@ -29,7 +29,8 @@ set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks clk]
 # low at the clk edge that rises with it and no core register takes the new values there. Drop
 # that edge's hold check into the core. Setup to the next clk edge stays single-cycle, and an
 # assertion on the request registers in axi_lite_slave checks the premise in every bench run.
-set handshake_registers [get_cells {u_axi.request_address_q* u_axi.request_write_q* u_axi.write_data\[* u_axi.write_strobe\[*}]
+# The pattern takes bus bits with or without the backslashes of a name read from Verilog.
+set handshake_registers [get_cells -regexp {u_axi\.(request_address_q|write_data|write_strobe)\\?\[[0-9]+\\?\].*|u_axi\.request_write_q.*}]
 set_false_path -hold -from $handshake_registers -to [get_clocks clk]
 
 # The tester holds scan_en high while it shifts, which selects the scan
