@@ -15,7 +15,7 @@ LANES ?=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order pin-list \
+.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order pin-list hold-cells correlation \
   readme-picture spares spare-nearest clean
 all: synth
 
@@ -121,6 +121,46 @@ PICTURE_PNG ?= doc/images/layout.png
 readme-picture: $(PICTURE_DEF) $(PICTURE_USED) scripts/layout_picture.py
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_USED=$(PICTURE_USED) PICTURE_PNG=$(PICTURE_PNG) PICTURE_LEFS="$(GDS_LEFS)" \
 	  $(KLAYOUT) -zz -r scripts/layout_picture.py
+
+# Hold cells on the 100 worst setup paths at SS, with the hold of their endpoints at SS and FF, from
+# a final DEF and sign-off's parasitics, one corner a session; the stage that inserted each cell is
+# read from the clock stage's netlist and the first routing session's
+HOLD_LAYOUT ?= $(FINAL_BASE).def
+HOLD_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+HOLD_DIR ?= $(BUILD_DIR)/hold_cells
+HOLD_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FUNC) HOLD_LAYOUT=$(HOLD_LAYOUT) \
+  HOLD_STAGES="cts=$(BUILD_DIR)/cts/cts.v global_route=$(BUILD_DIR)/route/droute.v"
+HOLD_RUN := $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/hold_cells.tcl
+
+hold-cells:
+	@mkdir -p $(HOLD_DIR)
+	$(HOLD_ENV) HOLD_SPEF=$(HOLD_SPEF_DIR)/SS.spef HOLD_CORNER=slow HOLD_OUT=$(HOLD_DIR)/slow.tsv \
+	  $(HOLD_RUN) > $(HOLD_DIR)/slow.log 2>&1 || { tail -n 5 $(HOLD_DIR)/slow.log; exit 1; }
+	$(HOLD_ENV) HOLD_SPEF=$(HOLD_SPEF_DIR)/FF.spef HOLD_CORNER=fast HOLD_ENDPOINTS=$(HOLD_DIR)/slow.tsv \
+	  HOLD_OUT=$(HOLD_DIR)/fast.tsv $(HOLD_RUN) > $(HOLD_DIR)/fast.log 2>&1 || { tail -n 5 $(HOLD_DIR)/fast.log; exit 1; }
+	@sed -n '/^group /,$$p' $(HOLD_DIR)/slow.log $(HOLD_DIR)/fast.log
+
+# The flow's timing against sign-off's, endpoint by endpoint: the flow's reading of the final database
+# on extracted wires, global routes and placement (make correlation-flow), sign-off's parasitics at
+# SS and FF, one corner a session, and the table by path group
+CORRELATION_LAYOUT ?= $(FINAL_BASE).def
+CORRELATION_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+CORRELATION_DIR ?= $(BUILD_DIR)/correlation
+CORRELATION_ESTIMATES := extracted global placement
+CORRELATION_SIGNOFF = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FUNC) CORRELATION_LAYOUT=$(CORRELATION_LAYOUT) \
+  $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/correlation_signoff.tcl
+
+correlation: correlation-flow
+	CORRELATION_SPEF=$(CORRELATION_SPEF_DIR)/SS.spef CORRELATION_CORNER=slow CORRELATION_OUT=$(CORRELATION_DIR)/signoff_SS.tsv \
+	  $(CORRELATION_SIGNOFF) > $(CORRELATION_DIR)/signoff_SS.log 2>&1 || { tail -n 5 $(CORRELATION_DIR)/signoff_SS.log; exit 1; }
+	CORRELATION_SPEF=$(CORRELATION_SPEF_DIR)/FF.spef CORRELATION_CORNER=fast CORRELATION_OUT=$(CORRELATION_DIR)/signoff_FF.tsv \
+	  $(CORRELATION_SIGNOFF) > $(CORRELATION_DIR)/signoff_FF.log 2>&1 || { tail -n 5 $(CORRELATION_DIR)/signoff_FF.log; exit 1; }
+	@for estimate in $(CORRELATION_ESTIMATES); do \
+	  echo "correlation: $$estimate"; \
+	  python3 scripts/correlation.py $(CORRELATION_DIR)/flow_$$estimate.tsv $(CORRELATION_DIR)/signoff_SS.tsv \
+	    $(CORRELATION_DIR)/signoff_FF.tsv > $(CORRELATION_DIR)/$$estimate.txt || exit 1; \
+	  sed -n '/^Hold target/,$$p' $(CORRELATION_DIR)/$$estimate.txt; \
+	done
 
 # Pin order along the block's edges, for the integration notes: make pin-order PIN_ORDER_RUN=8
 PIN_ORDER_RUN ?=
