@@ -473,13 +473,22 @@ set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf $::flow::cts(root_buffer) -buf_list $::flow::cts(buffers) \
   -max_skew $::flow::cts(max_skew) -max_slew $::flow::cts(max_slew) -no_gate_clones
 set ::clock_tree_built 1
+
+# Move the clock cells back over the straps before the trees are timed, even out the trees, and
+# keep any cell that this adds fed too, so that balancing, the macro clocks and the port registers'
+# trim see the cells where they stay
+keep_clock_cells_fed
+route_estimate
+even_out_clock_trees $::flow::cts(max_skew)
+keep_clock_cells_fed
 route_estimate
 balance_trees slow
 attach_macro_clocks $detached slow
-trim_port_registers slow
-keep_clock_cells_fed
-route_estimate
-check_port_registers
+
+# Reorder the scan chains by clock arrival, then trim the port registers on the routes that the new
+# chains give, and keep the trim's buffers fed
+# Reordered after the trim, the chains moved the output unit's clock routes and left a port register
+# 34.6 ps off the mean (run 25).
 set offsets {}
 foreach clock [all_clocks] {
   set arrivals [register_arrivals [get_name $clock] slow]
@@ -491,6 +500,11 @@ foreach clock [all_clocks] {
 reorder_scan_chains $offsets
 keep_spare_flops
 detailed_placement
+route_estimate
+trim_port_registers slow
+keep_clock_cells_fed
+route_estimate
+check_port_registers
 global_connect
 
 # Keep the port buffers through every later repair, once the scan chains are reordered
@@ -528,6 +542,11 @@ close $report
 report_corner_slacks $results/cts.rpt tree_
 report_clock_arrivals $results/cts.rpt
 report_clock_skew
+
+# Keep the trees as they stand through every repair
+# Repair takes a tree that it reads as the tree builder's own for free to change, and so put a port
+# register 34.9 ps off its clock's mean in run 25, over this stage's limit.
+hold_clock_trees
 
 # Repair setup, then hold with a margin, at both corners, and route the changed nets again
 # Hold repair may use the hold buffers, which the platform bars with its other weak cells, because

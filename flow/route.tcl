@@ -89,3 +89,4 @@ detailed_route -bottom_routing_layer $::flow::route(bottom_layer) -top_routing_l
 
 # Save the routed wires for the second part
 write_db $results/droute.odb
+write_verilog $results/droute.v

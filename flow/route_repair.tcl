@@ -18,13 +18,13 @@ foreach line [split [string trimright [read $first]] \n] {
 close $first
 close $report
 
-set markers [finish_route]
+set markers [mend_routes]
 puts "route: $markers markers after the first route"
 set route_args [list -bottom_routing_layer $::flow::route(bottom_layer) \
   -top_routing_layer $::flow::route(top_layer) -droute_time_limit $::flow::route(retry_time_limit)]
 
 # Add hold margin on the paths between the two clocks and into the macros
-# Sign-off read up to 9 ps less hold slack on the crossings than this stage did (run 11).
+# The settings give the crossings and the macros an extra target over the common one.
 set crossing_hold [expr {$::flow::route(crossing_hold_uncertainty) + $::flow::route(crossing_hold_margin)}]
 set_clock_uncertainty -hold $crossing_hold -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold $crossing_hold -from [get_clocks axi_clk] -to [get_clocks clk]
@@ -34,16 +34,15 @@ set_macro_hold_extra $::flow::route(routed_macro_hold_extra)
 # Rounds that lose are undone; the routing of the changes also clears most markers that the first
 # detailed route left.
 unset_dont_use $::flow::setup(hold_cells)
-repair_routed_timing -setup_margin $::flow::route(setup_margin) \
-  -hold_margin $::flow::route(routed_hold_margin) \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -route_args $route_args
+repair_on_extracted_wires $::flow::route(setup_margin) $::flow::route(routed_hold_margin) \
+  $platform/rcx_patterns.rules $route_args
 set_dont_use $::flow::setup(hold_cells)
 set_macro_hold_extra 0
 set_clock_uncertainty -hold $::flow::route(crossing_hold_uncertainty) -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold $::flow::route(crossing_hold_uncertainty) -from [get_clocks axi_clk] -to [get_clocks clk]
 
 # Count what the repair rounds left
-set markers [finish_route]
+set markers [mend_routes]
 puts "route: $markers markers after timing repair"
 
 # Fill every gap in the rows, taps kept

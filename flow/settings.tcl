@@ -147,13 +147,13 @@ namespace eval flow {
   # quarter of the M5 strap pitch (5.4 um) of the last strap that crosses its row
   set cts(spread_rows) 2
   set cts(fed_reach) 1.35
-  # Hold targets are sign-off's 8 ps, what the stage reads above sign-off for each path group and
-  # 2 ps more. On global-route estimates at FF that was up to 8 ps on register paths, ports and
-  # scan inputs, and 14 ps into the macros (run 11). This stage aims lower, since the route stage
-  # repairs again: at 18 ps it padded endpoints whose setup the later repairs needed (run 12).
+  # Hold is repaired here only where it misses on the stage's own reading. Its global-route
+  # estimates scatter up to 37 ps either way from sign-off near the target (run 24), and the cells
+  # that padding put here sat on the worst setup paths of release 1.1 with 42 ps of hold to spare
+  # at FF on the final layout (run 23).
   set cts(setup_margin) 0
-  set cts(hold_margin) 8
-  set cts(macro_hold_extra) 6
+  set cts(hold_margin) 0
+  set cts(macro_hold_extra) 0
   # Port registers farther than the trim from their clock's mean get buffers of their own. The
   # trim reads global routes, which stray, so it stays high. At 20 ps it moved a register read
   # 27 ps late to 30 ps early at sign-off.
@@ -169,17 +169,18 @@ namespace eval flow {
   variable route
   set route(layer_adjustments) {M2 0.00 M3 0.00 M4 0.00 M5 0.00 M6 0.00 M7 0.00}
   set route(congestion_iterations) 100
-  # Hold targets as for the clock tree stage, then on extracted wires, which read up to 4 ps above
-  # sign-off on register paths, 7 ps into the macros and 9 ps between the clocks (run 11, at FF
-  # and SS). The crossing margin adds to the routed target above the constraints' 38 ps.
+  # Hold targets are sign-off's 8 ps, what the stage reads above sign-off near that target and
+  # 2 ps more. On extracted wires that is at most 6.7 ps on register paths and scan inputs, 6.3 ps
+  # into the macros and 4.3 ps between the clocks, at FF (run 24), so one routed target serves
+  # every group. The repair on global routes keeps release 1.1's targets.
   set route(setup_margin) 0
   set route(hold_margin) 18
   set route(macro_hold_extra) 6
-  set route(routed_hold_margin) 14
-  set route(routed_macro_hold_extra) 3
+  set route(routed_hold_margin) 16.7
+  set route(routed_macro_hold_extra) 0
   set route(hold_uncertainty) 8
   set route(crossing_hold_uncertainty) 38
-  set route(crossing_hold_margin) 6
+  set route(crossing_hold_margin) 0
   set route(bottom_layer) M2
   set route(top_layer) M7
   set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -188,6 +189,21 @@ namespace eval flow {
   set route(slew_margin) 10
   set route(time_limit) 1200
   set route(retry_time_limit) 900
+
+  # Hold cell trim on the routed design
+  # Hold cells come off, or down a size, on paths short of setup slack at SS, where every hold path
+  # through them keeps its group's target at FF and SS on extracted wires, with a guard. The targets
+  # are the routed repair's: 8 ps, what the flow reads above sign-off near 8 ps, and 2 ps (run 24).
+  # Output ports, where the flow reads less than sign-off, keep 10 ps. A rerouted neighbour moves an
+  # untouched endpoint by about 0.001 ps, which the tolerance allows.
+  variable trim
+  set trim(setup_below) 80
+  set trim(guard) 2
+  set trim(hold_margins) {register 16.7 macro_input 16.3 crossing 14.3 input_port 12.7 scan_input 16.4
+    output_port 10.0 macro_output 16.7 scan_enable 16.4}
+  set trim(tolerance) 0.2
+  set trim(retries) 2
+  set trim(marker_reach) 2.0
 
   # Power feed points
   # One pair of VDD and VSS bumps every 50 um each way, the VSS bump half a pitch right of the VDD

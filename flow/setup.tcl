@@ -3,6 +3,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+
+# Read the layout tool's hooks, the steps that only its own commands do
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file readable $::env(LAYOUT_HOOKS)]} {
+  fail "setup: no layout tool hooks in LAYOUT_HOOKS"
+}
+source $::env(LAYOUT_HOOKS)
 set platform $::env(PLATFORM_DIR)
 
 # Read the stage's corners, the slow one alone unless the stage names more

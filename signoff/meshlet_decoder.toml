@@ -29,6 +29,19 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# release 1.3 keeps release 1.0's setup margin at SS in both modes, and 8 ps of hold everywhere
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0282
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0282
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
 # scan is stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
