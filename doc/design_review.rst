@@ -7,7 +7,10 @@ from the plan and the requirements alone. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs. Rows marked
 *Release 1.1* are the cases of the work that made the block ready for a
-change in metal alone, each with the test or run that closes it.
+change in metal alone, rows marked *Release 1.2* those of that metal
+change, and rows marked *Release 1.3* those of the layout that took
+release 1.2's change into the RTL, each with the test or run that closes
+it.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +231,86 @@ change in metal alone, each with the test or run that closes it.
        the change stage on it.
      - run 23: both configurations SIGNOFF PASS, the frozen check passed
        with its four cell figures at 0
+   * - *Release 1.3.* The bench is locked while the layout pushes timing,
+       so a fault of the folded RTL or of the new netlist could only show
+       in the specification's own tests.
+     - high
+     - ``tb/`` and ``model/`` are the specification's copies with
+       ``ID_VALUE`` 0x4D494404, and the RTL takes release 1.2's counter
+       change with ``REVISION`` 0x04. No bench item is listed open.
+     - sign-off's bench check on the RTL (16 of 16 items) and its
+       gate-level check on the synthesis and routed netlists (24 of 24) in
+       run 30, and ``make bench-netlist`` on the routed netlist
+   * - *Release 1.3.* Placed again, pins move with the netlist (842 of
+       1,571 in release 1.1), the pin placement command rounded the
+       ``axi_rst_n`` box from 69 to 70 nm, and with another netlist under
+       the same pins the clock stage left a port register 44.8 ps from its
+       clock's mean (run 18).
+     - high
+     - The floorplan writes every pin's box into the database from a list
+       of release 1.2's final layout and stops, naming the port, on any
+       difference; the floorplan check compares every pin with the list.
+       Sign-off's frozen check could not take a start of the outline and
+       pins alone, so the floorplan check stands in for it. The clock stage
+       trims the port registers after the scan chains are reordered.
+     - run 24 (port registers 16.2 ps from the mean at the first tree);
+       run 30 (floorplan check's pin list 13 of 13 items, sign-off's port
+       skew 17.9 ps of 44.4 ps, the abstract's 1,573 pins equal to release
+       1.2's); the bad case ``floorplan_pin_listed`` fails in CI
+   * - *Release 1.3.* Hold cells sat on the worst setup paths: 41 of them
+       on the 100 worst in release 1.2, four of 105 ps on the worst path.
+     - high
+     - Each group's cause was read on release 1.2's layout (run 24). The
+       handshake paths carried the crossing's hold target, which the
+       handshake exception below removes. The clock stage padded paths on
+       its global-route estimates whose endpoints kept 42 ps of hold at FF
+       without the cells, so it now repairs only what misses. A trim stage
+       on the routed layout takes hold cells off paths short of setup slack
+       where every hold path through them keeps its target.
+     - runs 24 to 27: one hold cell on the 100 worst paths of run 27 and
+       run 30, setup at SS +32.1 ps against the goal of +28.2 ps
+   * - *Release 1.3.* A hold exception or a setup multicycle on the
+       register handshake would be a false path if the address could change
+       while the core acts on it.
+     - high
+     - Setup from the AXI request registers stays single-cycle with the
+       crossing's 57 ps uncertainty. Only the hold check at the edge where
+       both clocks rise is dropped, in both modes, because the core's access
+       is low at that edge (specification, section *Register crossing*). An
+       assertion in the AXI slave checks in every bench run that the
+       address, write flag, data and strobes change only while request and
+       acknowledge are both low.
+     - every bench run; the fault ``request_reloaded`` fails the bench with
+       the assertion's message in sign-off's faults check (runs 27 and 30);
+       sign-off's exceptions check
+   * - *Release 1.3.* Clock cells moved over the straps after the trees are
+       balanced shift the arrivals that balancing set, while left on unfed
+       rail ends they broke the static drop (3.31% on VSS, run 15).
+     - medium
+     - The clock stage moves its cells over the straps before it balances
+       the trees, evens the trees out after the move by skew alone, and
+       moves any cell that this adds over the straps too.
+     - runs 26 and 30: spread of ``clk`` at SS 45.3 ps against 51.4 ps in
+       run 24, static drop 2.04% on VDD and 1.94% on VSS
+   * - *Release 1.3.* Taking a hold cell off a routed layout can break hold
+       on another path through it, or in shift mode, where the flow does
+       not time the functional constraints.
+     - medium
+     - The trim stage times every hold path through a candidate at FF and
+       SS against its group's target (run 24's renewed table plus 2 ps),
+       reroutes in a trial that it takes back if the router, the wiring or
+       any endpoint's hold fails, and reads shift-mode hold before and after
+       in sessions of their own.
+     - run 27 and run 30's trim reports (14 removed, 2 resized, 0 router
+       markers, every shift endpoint at its margin), and sign-off's hold at
+       FF and SS in both modes
+   * - *Release 1.3.* The hold targets rested on run 11's comparison of the
+       flow with sign-off, for hold only, and a layout judged on the flow's
+       own estimates can miss at sign-off.
+     - medium
+     - ``make correlation`` compares the flow's reading on extracted wires,
+       global routes and placement with sign-off's, endpoint by endpoint,
+       for setup and hold. The routed repair aims at 16.7 ps from it. Every
+       attempt was judged on its routed layout with sign-off's parasitics
+       and slack checks.
+     - runs 24 to 29, each with sign-off's slack on its routed layout

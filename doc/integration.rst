@@ -5,10 +5,12 @@ The decoder is one flat hard block, ``meshlet_decoder``, shaped as an L
 whose notch holds primitive setup. This note gives what the chip level must
 provide and what it can rely on. Ports, registers and cycle counts are in
 the interface document (*Meshlet index decoder interface*). Figures come
-from run 23, the release run of release 1.2, whose changed layout the
+from run 30, the release run of release 1.3, whose final layout the
 hand-off views are built from, or from run 17, the release run of release
-1.1, where the text says so. Release 1.2 changes only metal and vias, so the
-outline, pins, clock trees and grid are release 1.1's.
+1.1, where the text says so. Release 1.3 is laid out again from RTL that
+holds release 1.2's counter change, with ``ID`` at 0x4D494404. It keeps
+release 1.1's pins, pin order and outline, while its cells, clock trees and
+wires are placed anew.
 
 Outline and notch
 -----------------
@@ -115,9 +117,25 @@ The order of the pins along each edge, with each pin's layer and offset, is
 in the pin order document (*Meshlet index decoder pin order*). That list is
 generated from the final layout by ``make pin-order PIN_ORDER_RUN=N``, and
 the committed one comes from run 17. In release 1.1, 842 of the 1,571 pins
-stand elsewhere than in release 1.0 (by up to 66.8 um), because the pin
-placer assigns the side pins from the netlist, which the revision byte
-changed, so the chip must take release 1.1's abstract and pin order.
+stand elsewhere than in release 1.0 (by up to 66.8 um), and releases 1.2
+and 1.3 keep release 1.1's pins where they are.
+
+In release 1.3 no pin is left to the pin placer. The floorplan writes
+every one of the 1,571 signal pins from ``flow/pins.tsv``, a list that ``make
+pin-list PIN_LIST_DEF=... PIN_LIST_RELEASE="release 1.2"`` wrote from
+release 1.2's final layout of run 23, whose pins are release 1.1's. The
+floorplan stage writes each box straight into the database and stops,
+naming the port, on any box, layer or port that differs from the list. The
+floorplan check (``make check-floorplan``) compares every pin of a layout
+with the list in its ``pin-list`` item.
+
+Sign-off's frozen check cannot hold the pins of a new layout. Given a DEF
+of the outline, rows and pins alone as its start, it stops with::
+
+   start.v holds no cell in meshlet_decoder
+
+The sign-off configuration therefore has no ``[frozen]`` table, and the
+floorplan check's ``pin-list`` item stands in for it.
 
 Clocks and resets
 -----------------
@@ -127,10 +145,9 @@ so that every ``axi_clk`` rise coincides with a ``clk`` rise. The two pins
 may differ by at most 30 ps. The block's own constraints add that skew to
 every path between the domains, so the chip's clock trees must hold it. The
 block delays the shorter tree at its root toward the other's insertion
-delay. At the slow corner in run 17, sign-off read a mean clock arrival of
-about 298 ps at the registers on ``clk`` and 311 ps on ``axi_clk``. The
-crossing paths are timed with these arrivals, on top of the 30 ps allowed
-between the pins.
+delay. At the slow corner in run 30, sign-off read a clock latency of
+327.1 ps on ``clk`` and 358.7 ps on ``axi_clk``. The crossing paths are
+timed with these latencies, on top of the 30 ps allowed between the pins.
 
 Each reset is synchronized inside the block, and either may be asserted
 alone at any time. Hold each low for at least four clocks of its domain.
@@ -178,9 +195,26 @@ timing of the chip with the block's own netlist and parasitics:
 
 Both are written from the final layout with the clocks propagated through
 the built trees, and both contain the clocks, uncertainties, derates,
-drivers, loads, the budgets above and the reset exceptions. Their port
-delays refer to a register clock pin inside the block
-(``-reference_pin``), so they serve with the full netlist only.
+drivers, loads, the budgets above, the reset exceptions and the handshake's
+hold exception (below). Their port delays refer to a register clock pin
+inside the block (``-reference_pin``), so they serve with the full netlist
+only. In release 1.3 that pin is ``u_gather.u_banks.g_bank[15].word[46]``
+for ``clk`` and ``u_axi.core_in_reset`` for ``axi_clk``, the registers whose
+clock arrival is nearest their clock's mean.
+
+The handshake's exception lies inside the block and changes nothing at the
+ports. The AXI side loads the request's address, write flag, write data and
+strobes (47 registers in ``u_axi``) only at an ``axi_clk`` edge before which
+the request and its acknowledge are both low. The core acts on an access
+only while the request is high and the acknowledge low, so no core register
+takes these values at the ``clk`` edge that rises with that ``axi_clk``
+edge. Both modes therefore drop the hold check from these registers into
+the registers on ``clk`` (``set_false_path -hold``), which covers 394
+endpoints in run 30. The output ports keep their hold checks.
+Setup into ``clk`` stays a single-cycle check with the 57 ps uncertainty
+between the domains. The specification gives the rule (section *Register
+crossing*), and an assertion in the AXI slave checks its premise in every
+bench run. You need no constraint of your own for it.
 
 Around the timing models, the chip writes its own constraints for:
 
@@ -201,24 +235,29 @@ Margins to watch
 ----------------
 
 The port budgets count from the mean clock arrival at the block's
-registers. At SS in run 23, the port register whose clock arrives furthest
-from that mean (``u_fill.line_data[252]``, which captures
-``l2_rsp_data[252]``) is 13.0 ps from it, against the 44.4 ps that sign-off
-allows.
+registers. At SS in run 30, the port register whose clock arrives furthest
+from that mean on ``clk`` (``u_fetch.g_slot[1].meshlet_tag[4]``) is 17.9 ps
+from it, against the 44.4 ps that sign-off allows. It reads 15.4 ps at TT
+and 13.5 ps at FF, and the port registers on ``axi_clk`` stay within 1.7 ps.
 
 Hold at the fast corner is the thin margin, and it will move with the next
-layout. Sign-off read in run 23, on release 1.2:
+layout. Sign-off read in run 30, on release 1.3:
 
-==================== ======== ========================================================================
+==================== ======== ==============================================================================
 Check                Margin   Worst place
-==================== ======== ========================================================================
-setup at SS          +17.2 ps ``u_axi.request_address_q[6]`` to ``u_registers.register_read_data[7]``,
-                              a path from ``axi_clk`` to ``clk``
-hold at SS           +30.4 ps ``l2_rsp_data[468]`` to ``u_fill.line_data[468]``
-hold at FF           +12.8 ps ``l2_rsp_data[468]`` to ``u_fill.line_data[468]``
-static drop, VDD     2.04%    bank 1, against the limit of 3%
-static drop, VSS     1.94%    bank 8, against the limit of 3%
-==================== ======== ========================================================================
+==================== ======== ==============================================================================
+setup at SS          +32.1 ps ``u_gather.g_stage[3].held[58]`` to ``u_gather.u_crossbar.g_group[0].selected[165]``,
+                              in the return crossbar, with no hold cell on it
+hold at SS           +31.9 ps ``scan_in[4]`` to ``u_issue.beat_tri_index[19]/SI``, in both modes
+hold at FF           +15.6 ps ``u_issue.g_entry[1].entry[1]`` to ``u_issue.g_entry[3].entry[73]/SI``, in both
+                              modes
+static drop, VDD     2.04%    bank 1 (``u_gather.u_banks.g_bank[1].u_bank.u_macro``), 14.3 mV, against the
+                              limit of 3%
+static drop, VSS     1.94%    bank 8, 13.6 mV, against the limit of 3%
+==================== ======== ==============================================================================
+
+Release 1.2 read +17.2 ps of setup at SS and +12.8 ps of hold at FF in run
+23.
 
 Power
 -----
@@ -235,9 +274,10 @@ for this bump pattern, and sparser bumps give more.
 
 The macros are taken at 2.5 mW per connectivity macro and 1.5 mW per
 position bank. Sign-off adds those figures to the macros' own Liberty
-power, 146.4 mW of the block's 181.1 mW at the workload, and read a static
-drop of 2.04% on VDD and 1.94% on VSS in run 17, against the limit of 3%.
-That drop is the block's alone, from its M9 feed points down. The drop of
+power, 146.4 mW of the block's 180.8 mW at the workload in run 30, of which
+the clock takes 6.3 mW. It read a static drop of 2.04% on VDD (14.3 mV, at
+bank 1) and 1.94% on VSS (13.6 mV, at bank 8) in run 30, against the limit
+of 3%. That drop is the block's alone, from its M9 feed points down. The drop of
 the chip's grid above M9, from the supply to those points, adds to it.
 
 Hand-off views
@@ -340,7 +380,9 @@ clock-to-output       40     -0.13 to +7.83
 The largest difference, 7.83 ps, is on ``scan_out[17]``. In run 8, timed
 without the drivers as the models were written, the same arcs agreed within
 1.4 ps, except the setup of ``s_axi_araddr[0]``, which read 5.7 ps more in
-the model either way.
+the model either way. On release 1.3's views in run 30 the check passed 9
+of 9 items, and the largest difference was 7.07 ps, again on
+``scan_out[17]``, against the 15 ps allowed.
 
 ``make check-views-cases`` runs the check on three bad copies, one with a
 pin of the abstract moved off the notch edge, one with a hole in the M3
@@ -351,104 +393,117 @@ Metal-only changes
 ------------------
 
 Release 1.1 readied the block for releases that change its function in the
-metal and via layers alone, and release 1.2 is the first. A metal change is
-judged against release 1.1's final database, which ``make final`` rebuilds
-from the committed RTL, constraints and flow at the default of 8 layout
-threads (``LAYOUT_THREADS``). The layout repeats exactly at a fixed thread
-count, and ``eco/base.sha256`` holds the digest of that database's final
-DEF and netlist, which the change stage checks before it starts.
+metal and via layers alone, and release 1.2 was the first, a change of
+release 1.1's layout. Release 1.3 is laid out again from RTL that holds
+release 1.2's change, and it uses no spare, so it is the base of the next
+metal change. That change is judged against release 1.3's final database,
+which ``make final`` rebuilds from the committed RTL, constraints and flow
+at the default of 8 layout threads (``LAYOUT_THREADS``). The layout repeats
+exactly at a fixed thread count.
 
-Release 1.2
-~~~~~~~~~~~
+Release 1.3 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 lets a counter that is cleared in a clock in which it counts
-restart at that clock's count (interface document, section *Where requests
-meet*) and sets the release byte to 0x03. It uses 13 spares beside the
-register block, moves release bit 0 to its tie-high cell, and reroutes the
-changed nets on M2 to M7. No cell is added, removed, moved or resized, and
-M8 and M9 are untouched.
+.. list-table::
+   :header-rows: 1
 
-================================ ================================================
-Spares                           Role
-================================ ================================================
-``spare_c20_oai21_0``            ``MESHLETS`` restart, ``clear | ~q``
-``spare_c09_oai21_0``            ``BEATS`` restart
-``spare_c08_oai21_0``            ``CREDIT_WAIT`` restart
-``spare_c09_nor2_1``,            ``TRIANGLES`` restart, ``clear & ~reset``, from
-``spare_c09_inv_2``              its enable and the inverted reset
-``spare_c09_ao22_0``             ``TRIANGLES`` bit 2 next state
-``spare_c20_ao22_0``,            ``TRIANGLES`` bit 3 next state, with the count's
-``spare_c20_inv_0``              inverter
-``spare_c09_aoi21_0``,           ``TRIANGLES`` bit 1 next state and its output
-``spare_c09_inv_0``,             inverter, with the count's inverter
-``spare_c09_inv_1``
-``spare_c20_aoi21_0``,           ``TRIANGLES`` bit 0 next state and its output
-``spare_c20_inv_1``              inverter
-================================ ================================================
+   * - View
+     - Release 1.3 against release 1.2
+   * - GDS
+     - take again: the block is laid out again
+   * - netlists, with and without supplies
+     - take again: new synthesis and layout
+   * - timing models, three corners
+     - take again: new layout
+   * - parasitics, three corners
+     - take again: new layout
+   * - LEF abstract
+     - take again: all 1,573 pins (the 1,571 signal pins, VDD and VSS) are
+       equal in name, direction, layer and shape, and so are the header
+       (class, size, origin and site) and the obstructions on M1, M2, M3,
+       M8 and M9. On M4 to M7 the covers differ only in small pieces next to
+       the pin windows, where the block's own wires reach its pins, and the
+       covered area is equal within 0.1 um2 on each layer. The implant
+       (threshold-voltage) obstructions follow the new placement of the
+       cells.
+   * - pin order
+     - stays: release 1.1's
+   * - constraints of both modes
+     - take again: new reference pins for the port budgets (section
+       *Constraints*) and the handshake's hold exception
 
-The single-bit counters' AO32 that selects bit 0's next state is rewired,
-so those paths gain no stage. The change stage writes this list, with each
-spare's distance from its register, to
-``build/meshlet_decoder/change/meshlet_decoder.rpt``.
-
-What the chip takes again
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-============================== ===========================================
-View                           Release 1.2 against release 1.1
-============================== ===========================================
-GDS                            take again: metal and vias of the changed
-                               nets
-netlists (with and without     take again: the new connections of the
-supplies)                      spares, the AO32 cells and the release bit
-timing models, three corners   take again: 178 arcs moved, by up to 9.5 ps
-                               (``s_axi_wstrb[2]`` at SS), the rest by
-                               less than 2.4 ps
-parasitics, three corners      take again: 13 new nets, and 1,016 nets
-                               whose capacitance changed, the changed
-                               nets and those beside the new wires
-LEF abstract                   stays: equal byte for byte, since no pin,
-                               obstruction or cover changes
-pin order                      stays
-constraints of both modes      stay: equal byte for byte
-============================== ===========================================
-
-The abstract covers the L on every layer and leaves windows only in front
-of the pins, and the change's wires all lie inside the block, far from any
-pin window. The figures compare release 1.2's views from run 23 with
-release 1.1's from run 20's build, both written by ``make views``.
+Take every view again. Your wires to the pins stand, since every pin is
+where release 1.2 had it. The figures compare release 1.3's views from run
+30 with release 1.2's from run 23, both written by ``make views``.
 
 Making a metal change
 ~~~~~~~~~~~~~~~~~~~~~
 
-A change takes these steps, as release 1.2 took them:
+Release 1.2's change was a stage on release 1.1's final database. Its files
+are at commit aaeffb9 only: the patch ``eco/release_1_2.patch``, the change
+stage (``eco/change.tcl``, ``eco/change_points.tcl``,
+``eco/change_timing.tcl``, ``eco/settings.tcl``), the base digest
+``eco/base.sha256``, the configuration ``signoff/meshlet_decoder_1_2.toml``
+and the make rules that run them. A metal change on release 1.3 takes them
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - On release 1.3
+   * - patch
+     - redo, against release 1.3's RTL and the locked bench's identifier
+   * - base digest
+     - redo, of release 1.3's final DEF and netlist
+   * - point finding (``eco/change_points.tcl``)
+     - redo. It traces release 1.1's gate shapes (an AO32 fed by two OA211
+       enables, and an OA21 enable for ``TRIANGLES``). Release 1.3's
+       synthesis gives other shapes, and the stage stops rather than guess.
+   * - the change (``eco/change.tcl``)
+     - redo, since its edits are release 1.2's
+   * - configuration
+     - redo, with its ``[frozen]`` table against release 1.3's final DEF
+   * - timing of the points (``eco/change_timing.tcl``)
+     - carries over
+   * - the stage's structure
+     - carries over: incremental global route, the wires of changed nets
+       destroyed, detailed route, ``dont_touch`` set again
+   * - spare finder, used-spares list, revision ties, floorplan check
+     - carry over, and stay in the repository
+
+The steps, in order:
 
 1. Leave ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and ``flow/`` as
-   they are, so that ``make final`` still rebuilds release 1.1.
-2. Write the RTL and bench change as a patch in ``eco/``
-   (``eco/release_1_2.patch``), with ``REVISION`` and ``ID_VALUE`` set to
-   the new number. ``make eco-source`` applies it to a copy of the
+   they are, so that ``make final`` still rebuilds release 1.3.
+2. Bring the change stage, the configuration and their make rules back
+   from commit aaeffb9.
+3. Write the RTL and bench change as a patch in ``eco/``, against release
+   1.3's RTL and the locked bench, with ``REVISION`` and ``ID_VALUE`` set
+   to the new number. ``make eco-source`` applies it to a copy of the
    sources, whose design file names the copy's files, and ``make
    eco-synth`` synthesizes the patched RTL, the golden source of the
    equivalence checks.
-3. Script the change as a stage on the final database (``eco/change.tcl``,
-   with ``eco/change_points.tcl`` and ``eco/settings.tcl``). It finds
-   registers by instance name and nets by tracing from named registers,
-   picks spares with the spare finder (``scripts/spare_cells.tcl``), clears
-   ``dont_touch`` on what it rewires (the database refuses otherwise,
-   ODB-0370), starts an incremental global route, wires the spares,
-   destroys the wires of each net whose pins changed, ends the incremental
-   global route, runs the detailed router, and sets ``dont_touch`` again.
-4. ``make change`` checks the base against ``eco/base.sha256``, times the
+4. Once sign-off has passed on the rebuilt release 1.3, write the digest of
+   its final DEF and netlist into ``eco/base.sha256`` (``make
+   base-digest``).
+5. Rewrite the point finding for release 1.3's gates and the edits for your
+   change. The stage finds registers by instance name and nets by tracing
+   from named registers, picks spares with the spare finder
+   (``scripts/spare_cells.tcl``), clears ``dont_touch`` on what it rewires
+   (the database refuses otherwise, ODB-0370), starts an incremental global
+   route, wires the spares, destroys the wires of each net whose pins
+   changed, ends the incremental global route, runs the detailed router,
+   and sets ``dont_touch`` again.
+6. ``make change`` checks the base against ``eco/base.sha256``, times the
    change's points before and after it in both modes
    (``timing_func.rpt``, ``timing_shift.rpt``), runs the stage, writes the
    GDS, and fails unless the stage's used spares equal
    ``eco/used_spares.txt``.
-5. Sign the change off with its own configuration
-   (``signoff/meshlet_decoder_1_2.toml``), which includes the same locked
-   limits, names the patched copy's design and synthesis netlist and the
-   change's layout, and has a ``[frozen]`` table that starts from release
-   1.1's final DEF::
+7. Sign the change off with its own configuration, which includes the same
+   locked limits, names the patched copy's design and synthesis netlist and
+   the change's layout, and has a ``[frozen]`` table that starts from
+   release 1.3's final DEF::
 
       [frozen]
       start = "build/meshlet_decoder/final/meshlet_decoder.def"
@@ -456,13 +511,10 @@ A change takes these steps, as release 1.2 took them:
       layers = ["M8", "M9"]
 
    with goals of at most 0 on ``cells_added``, ``cells_removed``,
-   ``cells_moved`` and ``cells_resized``. ``make signoff`` runs release
-   1.1's sign-off and this one side by side, then both sets of own checks.
-6. ``make views`` writes the views from the changed database.
-
-A new change starts from release 1.2 in the same way: its base is release
-1.1's database with release 1.2's stage applied, and ``eco/used_spares.txt``
-already lists release 1.2's spares, which the spare finder then skips.
+   ``cells_moved`` and ``cells_resized``. At commit aaeffb9, ``make
+   signoff`` runs the base's sign-off and the change's side by side, then
+   both sets of own checks.
+8. ``make views`` writes the views from the changed database.
 
 Spare cells
 ~~~~~~~~~~~
@@ -475,7 +527,9 @@ an OAI21, an AO22, an XOR2, a BUFx8 and two SDFHx1 flops, all RVT, with a
 tie-low cell that holds their logic inputs low. The *Floorplan note*
 (section *Spare cells*) gives the reasons for the mix. The spares are named
 ``spare_cNN_type_n`` (for example ``spare_c20_nand2_0``), and each
-cluster's tie net is ``spare_cNN_tie``.
+cluster's tie net is ``spare_cNN_tie``. In run 30 all 854 spares are free,
+and the functional register farthest from a cluster's centre lies
+18.8 um from it, against the limit of 25 um.
 
 To find a free spare, run ``make spares``, which lists the free spares of
 each type in each arm, each cluster's centre with its free count, and the
@@ -485,14 +539,15 @@ gives up to three free spares of a type nearest a point in um, and
 instance. Both read the final DEF unless you name another with
 ``SPARES_DEF``.
 
-Add each spare that you use to ``eco/used_spares.txt``, one instance name
-a line. ``make check-floorplan CHECK_DEF=path/to/layout.def`` then checks
-the rest: each free spare still fixed in its cluster, its inputs on the
-tie net, and its output read by nothing (a flop's by the scan chain only).
-Name your layout, because the check reads the placed design by default.
-Keep a used spare in the layout under its own name, since the check still
-counts the full mix in each cluster. A used spare may keep inputs on its
-own cluster's tie net where your logic needs them low.
+``eco/used_spares.txt`` lists no spare in release 1.3. Add each spare that
+you use to it, one instance name a line. ``make check-floorplan
+CHECK_DEF=path/to/layout.def`` then checks the rest: each free spare still
+fixed in its cluster, its inputs on the tie net, and its output read by
+nothing (a flop's by the scan chain only). Name your layout, because the
+check reads the placed design by default. Keep a used spare in the layout
+under its own name, since the check still counts the full mix in each
+cluster. A used spare may keep inputs on its own cluster's tie net where
+your logic needs them low.
 
 The spare flops are clocked on ``clk`` from the clock tree and sit in the
 scan chains, with their data input tied low and their scan enable on
@@ -513,8 +568,10 @@ bit, move its connection from one cell of its pair to the other, a short
 wire in metal, and give the first cell the other's unread net, since
 sign-off's frozen check counts a cell left with no connection as removed.
 ``ID`` then reads the new number. Release 1.2 moved bit 0 from its tie-low
-cell to its tie-high cell for 0x03. ``make check-floorplan`` prints the byte
-that the ties give, and ``make spares`` names the driving cell of each bit.
+cell to its tie-high cell for 0x03. Release 1.3 takes 0x04 from its RTL,
+and the floorplan check reads that byte from the ties in run 30. ``make
+check-floorplan`` prints the byte that the ties give, and ``make spares``
+names the driving cell of each bit.
 
 The bench's ``ID_VALUE`` (``tb/meshlet_bench_pkg.sv``) must follow the new
 number, or every bench run fails on the new netlist, and ``REVISION`` in the
@@ -524,13 +581,16 @@ change's patch.
 Hold margin
 ~~~~~~~~~~~
 
-The route stage repairs hold with a margin for each path group (between
-registers, into the macros, and between the two clocks), each set so that
-sign-off reads at least 8 ps of hold at FF and SS. In run 17 the least
-hold that sign-off read at the two corners was +12.6 ps at FF, in the
-functional and shift modes alike (+30.9 ps at SS), and +12.8 ps at FF
-(+30.4 ps at SS) on release 1.2 in run 23. Your change starts from that
-margin, so time it at FF and SS in both modes, as the change stage does at
-its points. The final stage also reports scan shift hold on extracted wires
+The layout repairs hold on extracted wires to 16.7 ps on every path, a
+target set from the flow's correlation with sign-off in run 24 so that
+sign-off reads at least 8 ps of hold at FF and SS. A trim stage after
+routing then takes out hold cells on paths with less than 80 ps of setup
+slack at SS, but only where every hold path through them keeps its group's
+target. In run 30 the least hold that sign-off read
+was +15.6 ps at FF, in the functional and shift modes alike (+31.9 ps at
+SS). Release 1.1 read +12.6 ps at FF in run 17, and release 1.2 +12.8 ps
+in run 23. Your change starts from that margin, so time it at FF and SS in
+both modes, as the change stage does at its points. The final stage also
+reports scan shift hold on extracted wires
 (``build/meshlet_decoder/final/shift_hold.rpt``), because the layout flow
 times only the functional constraints.

@@ -147,10 +147,11 @@ in which the block holds a beat and no credit. A counter cleared in a clock
 in which it counts restarts at that clock's count.
 
 ``ID`` bits 31:8 are fixed at 0x4D4944. Bits 7:0 count layout releases
-(0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 1.2). They
-are set by tie cells, which a change of the metal layers alone can swap.
-Release 1.2 is such a change of release 1.1. It changes only what a counter
-does when a clear meets a count, and the release byte.
+(0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 1.2, 0x04
+for release 1.3). They are set by tie cells, which a change of the metal
+layers alone can swap. Release 1.2 was such a change of release 1.1, which
+changed only what a counter does when a clear meets a count. Release 1.3
+has the same function as release 1.2.
 
 ``STATUS`` has bit 0 ``IDLE`` (no slot occupied), bits 11:8 the number of
 occupied slots and bits 19:16 the credits in hand.

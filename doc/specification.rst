@@ -297,6 +297,19 @@ returns both to idle without a false access.
 The two clock pins may differ by at most 30 ps at the block's boundary. That
 skew is added to the uncertainty of every path between the two domains.
 
+The AXI side loads the request's address, write flag, write data and strobes
+at the ``axi_clk`` edge that raises ``request``, and only at an edge before
+which ``request`` and ``acknowledge`` are both low. The core acts on an
+access when ``request`` is high and ``acknowledge`` low, so at the ``clk``
+edge that rises with that ``axi_clk`` edge no core register takes these
+values, and the hold check of these 47 registers into the ``clk``
+registers at that edge can never fail in operation. Both modes' constraints
+drop it, and keep it on the output ports, where a scan chain may end on one
+of these registers. Setup from
+them to the next ``clk`` edge stays a single-cycle check with the crossing's
+uncertainty. An assertion in the AXI slave checks in every bench run that
+these registers change only while both levels are low.
+
 Scan and clock gating
 ---------------------
 
@@ -429,10 +442,8 @@ connected. Both cells of every bit must be kept through synthesis and
 layout, the open one too, so that a release that changes only metal layers
 can set its number by rewiring them.
 
-Release 1.2 is a change of the metal layers of release 1.1. A counter
-cleared in a clock in which it counts restarts at that clock's count
-instead of 0, a core reset still wins over both, and the release byte is
-0x03. ``rtl/`` holds the RTL of release 1.1, which is the source of the
-base layers and stays as it was signed off. The change of release 1.2 is
-the patch ``eco/release_1_2.patch``, and ``make eco-source`` applies it to
-a copy of the sources in ``build/meshlet_decoder/eco/source/``.
+Release 1.2 changed the metal layers of release 1.1 so that a counter
+cleared in a clock in which it counts restarts at that clock's count, and
+set the release byte to 0x03. Release 1.3 lays the block out again with
+that change in the RTL and the release byte at 0x04, and keeps release
+1.1's pins, pin order and outline. Commit aaeffb9 builds release 1.2.

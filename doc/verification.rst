@@ -8,15 +8,17 @@ lane, the positions that each beat carries, ``tri_last`` and the ``ERROR``
 bits. The bench checks every beat and every register read against the
 model, and the link's rules on every clock (fields zero outside their
 masks and while ``tri_valid`` is low, at most 12 beats held by primitive
-setup).
+setup). The bench (``tb/``) and the model (``model/``) are locked files,
+equal to those of the specification, and the bench's list of open items
+(``tb/pending``) is empty. The RTL holds release 1.2's counter change.
 
 Runs
 ----
 
-The bench has twelve runs, named by their plusargs. In run 17 all twelve
-passed on the RTL in the sign-off command's bench check, in 0.46 s of
-simulation together, and on the synthesized and routed netlists in its
-gate-level check, each from three random start states and from all ones.
+The bench has twelve runs, named by their plusargs. In run 30 all twelve
+passed on the RTL in the sign-off command's bench check (16 of 16 items),
+and on the synthesized and routed netlists in its gate-level check (24 of
+24 items), each from three random start states and from all ones.
 
 =================== ==========================================================
 Run                 What it drives and checks
@@ -54,12 +56,12 @@ Run                 What it drives and checks
 Counter clears
 ~~~~~~~~~~~~~~
 
-The counter-clear test checks what release 1.2 changes. It runs at the end
-of the ``registers`` run, and alone with ``+test=counter_clear``. While
-short meshlets flow, it clears ``MESHLETS``, ``TRIANGLES`` and ``BEATS`` by
-AXI writes, reads each one back at once, and compares the value exactly
-with what the beats seen on ``tri_valid`` give, counted from the clock of
-the clear to the read. It finds both clocks from the edges that accept the
+The counter-clear test checks release 1.2's change, which release 1.3 holds
+in its RTL. It runs at the end of the ``registers`` run, and alone with
+``+test=counter_clear``. While short meshlets flow, it clears
+``MESHLETS``, ``TRIANGLES`` and ``BEATS`` by AXI writes, reads each one
+back at once, and compares the value exactly with what the beats seen on
+``tri_valid`` give, counted from the clock of the clear to the read. It finds both clocks from the edges that accept the
 write and the read, by the register access interval in the interface's
 cycle counts. The test clears until three clears of ``MESHLETS`` and three
 of ``BEATS`` have met a count, and until clears of ``TRIANGLES`` have met
@@ -79,14 +81,24 @@ case the four counters must read 0 after the reset, and the write must be
 answered with SLVERR if it was accepted at or after the first edge that
 samples ``rst_n`` low, and with OKAY otherwise.
 
-On the RTL of release 1.1, with only the test added to its bench, the
-``registers`` run fails with four errors, the first of them::
+On release 1.1's RTL the test fails, as it must. In release 1.2's work
+(run 23), the test run alone (``+test=counter_clear``) failed on release
+1.1's RTL and on its routed netlist with::
 
-    BENCH FAIL: MESHLETS reads 0x00000001 after a clear in a counting clock, expected 0x00000002 (write taken at cycle 4828, read at 4836)
+    BENCH FAIL: MESHLETS reads 0x00000001 after a clear in a counting clock, expected 0x00000002 (write taken at cycle 148, read at 156)
 
-On the patched sources all twelve runs pass. The ``registers`` run takes
-10,713 clocks instead of 4,773, and the twelve runs take 0.85 s of
-simulation together.
+On release 1.3's RTL all twelve runs pass, the ``registers`` run with this
+test among them (run 30).
+
+Request registers
+~~~~~~~~~~~~~~~~~
+
+An assertion in the AXI slave (``rtl/axi_lite_slave.sv``) checks in every
+bench run that the request's address, write flag, write data and strobes
+stay unchanged while the request or its acknowledge is high. Otherwise it
+fails with ``request address or data changed during an access``. This is
+the premise of the hold exception on these 47 registers in both modes'
+constraints (the integration notes, section *Constraints*).
 
 Figures
 -------
@@ -95,9 +107,9 @@ Figures
 Figure                          Value        Run
 =============================== ============ ==============================
 triangles per lane per clock    0.968        ``workload``, RTL and routed
-                                             netlist of run 17
+                                             netlist of run 30
 gather latency, worst bank      6 clocks     ``gather_latency``, RTL and
-                                             routed netlist of run 17
+                                             routed netlist of run 30
 gather latency spread           0 clocks     same
 =============================== ============ ==============================
 
@@ -107,13 +119,15 @@ Coverage and mutants
 The sign-off command's coverage check measured 100% of lines (943 of 943)
 and 100% of branches (254 of 254) over the twelve runs in run 17, against
 its floor of 90% for each. It does not count three points in constant
-functions or in code that constants switch off. ``make ci`` runs this check
-with the bench and mutant checks, and it passed in runs 7 and 8.
+functions or in code that constants switch off. It read 100% of lines and
+of branches again on release 1.2's sources in run 23. ``make ci`` runs this
+check with the bench and mutant checks, and it passed in runs 7 and 8.
 
 In run 17 the sign-off command's mutant check caught 29 of the 30 mutants
 drawn over all modules (at least 85% must be caught) and 18 of the 20 drawn
-from control logic (at least 70%). The same three as in run 11 survived,
-and each was examined:
+from control logic (at least 70%), and the same counts on release 1.2's
+sources in run 23. The same three as in run 11 survived in run 17, and
+each was examined:
 
 - The AXI slave's wait for the core's acknowledge to fall (``settle_q``)
   stuck at 0. With ``axi_clk`` at half of ``clk`` and in phase, the
@@ -143,8 +157,8 @@ Identifier
 ----------
 
 The bench expects ``ID`` to read ``ID_VALUE`` and compares each read of it
-in full. ``ID_VALUE`` is 0x4D494403 in release 1.2, and 0x4D494402 in the
-bench of release 1.1, before the patch. Every run ends by reading all the
+in full. ``ID_VALUE`` is 0x4D494404 in release 1.3 (0x4D494403 in release
+1.2 and 0x4D494402 in release 1.1). Every run ends by reading all the
 registers, ``ID`` among them. The ``registers`` run also reads it at reset,
 after a write that it must ignore and among the 64 chained accesses, and
 checks that it keeps its value through the writes to its unmapped
@@ -172,44 +186,54 @@ Check               Result
                     flops in run 17, 14,093 functional and 122 spare
                     flops, in 31 chains on ``clk`` and one on ``axi_clk``);
                     a broken chain fails it
-``check-floorplan`` 12 items: outline, utilization over the L, empty notch,
+``check-floorplan`` 13 items: outline, utilization over the L, empty notch,
                     metal pulled back from the notch edges, keep-outs, pin
-                    sides, macro orientation, routing layers, chains, spare
-                    cells, revision ties and the SLVT share. Each of
-                    thirteen bad layouts fails it
+                    sides, the pin list, macro orientation, routing layers,
+                    chains, spare cells, revision ties and the SLVT share.
+                    13 of 13 passed in run 30. Each of fourteen bad layouts
+                    fails it
 ``bench-netlist``   ``gather_latency`` (6 for every bank, spread 0),
                     ``workload`` (0.968) and ``registers`` on the routed
                     netlist, the runs that ``NETLIST_BENCH_RUNS`` names. All
-                    three passed in run 17, with these figures
-``reset-x`` netlist the same reset check on the routed netlist of run 17
+                    three passed in run 30, with these figures
+``reset-x`` netlist the same reset check on the routed netlist of run 30
 =================== ===========================================================
 
-Release 1.2 has own checks of its own (``make change-own-checks``): the
-reset check on the patched RTL and on the changed netlist, scan shift and
-its bad case on the changed netlist, the floorplan check on the changed
-layout with ``eco/used_spares.txt`` (13 used, byte 0x03), the patched
-bench's ``gather_latency``, ``workload`` and ``registers`` runs on the
-changed netlist, and ``make counter-clear-1-1``, which must see the new test
-fail with a counter's message on release 1.1's RTL and routed netlist. The
-floorplan check of release 1.1's layout then takes an empty used list, so
-that every spare must be free there. All passed in runs 22 and 23.
-
-Each of release 1.2's own checks was seen to fail on a bad input once.
-With one digit of ``eco/base.sha256`` changed, ``make change-base`` (the
-change stage's first step) stops with
-``build/meshlet_decoder/final/meshlet_decoder.def: FAILED``. Given release
-1.2's netlist, ``make counter-clear-1-1`` fails, since the test there fails
-only on ``ID`` (``BENCH FAIL: ID reads 4d494403``) and not on a counter.
-``make change`` failed on its first tries, while ``eco/used_spares.txt``
-did not yet list the stage's spares, and the floorplan check fails on a
-used spare that is not listed (run 19).
+Release 1.2's own checks of its change (``make change-own-checks``, with
+``make counter-clear-1-1``) ran on release 1.2's changed layout and passed
+in runs 22 and 23. Their rules are at commit aaeffb9, since the repository
+now builds release 1.3 alone.
 
 ``make signoff`` runs all of them after the sign-off command, and every one
-passed in run 17, as in runs 9 and 11 (run 10 stopped before its own checks
-ran). Runs 9 and 11 predate release 1.1, so they had no spare or revision
-items and no ``registers`` run on the netlist. ``make signoff`` then
+passed in run 30, as in runs 9, 11, 17 and 27 (run 10 stopped before its
+own checks ran). Runs 9 and 11 predate release 1.1, so they had no spare or
+revision items and no ``registers`` run on the netlist. ``make signoff`` then
 reports the ten worst setup paths at SS (``make worst-paths``), whose two
 bad inputs each fail it.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The sign-off command's faults check applies each planted fault that the
+configuration names (``[[fault]]`` in ``signoff/meshlet_decoder.toml``),
+runs the fault's check, and passes only if that check fails with the
+fault's message. It caught 2 of 2 faults in runs 27 and 30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Edit
+     - Check
+     - Message it must fail with
+   * - ``bvalid_reset_lost``
+     - the AXI write response valid loses its reset
+     - ``make reset-x``
+     - ``unknown control output``
+   * - ``request_reloaded``
+     - the request register reloaded while its request is pending
+     - the bench
+     - ``request address or data changed during an access``
 
 Spares and revision ties
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,17 +254,23 @@ register farthest from a cluster's centre and fails if it lies more than
 The ``revision`` item checks that each of the eight bits has one tie-high
 and one tie-low cell, fixed and abutting in one row, and that exactly one
 of them drives loads. It prints the byte that they give (0x02 in release
-1.1, 0x03 on release 1.2's changed layout).
+1.1, 0x03 on release 1.2's changed layout, 0x04 in release 1.3 in run 30).
+
+The ``pin-list`` item compares every signal pin of the layout with
+``flow/pins.tsv``, the list that the floorplan writes the pins from, by
+layer and box in database units. It fails, naming the port, on a pin that
+differs, a port that the list lacks or a listed port that the layout
+lacks.
 
 ``make check-floorplan-cases`` runs the check on copies of the placed
-layout, each edited by one of the thirteen cases in
+layout, each edited by one of the fourteen cases in
 ``tests/cases/floorplan_*``, and passes only if each fails with its own
 message. Eight of them put a cell, a strap or a rail in or against the
 notch, open its cover on M5, move a pin, turn a macro, cut a chain or raise
 the SLVT share. ``make synth-cases`` synthesizes an edited copy of the RTL
 and passes only if synthesis stops with the case's message. ``make ci`` runs
-both, the floorplan cases on its placed layout. The cases of release 1.1
-are:
+both, the floorplan cases on its placed layout. The cases added in
+releases 1.1 and 1.3 are:
 
 .. list-table::
    :header-rows: 1
@@ -267,13 +297,18 @@ are:
      - the tie-low cell of one revision bit moved 5.4 um away from its
        partner
      - ``the tie cells of bit N do not abut``
+   * - ``floorplan_pin_listed``
+     - ``axi_rst_n`` made 1 nm taller than the list has it
+     - ``port axi_rst_n has {{M7 149248 0 149280 70}}, the list has ...``
    * - ``synth_revision_renamed``
      - every revision bit's tie-low cell renamed from ``u_tie_low`` to
        ``u_tie_zero`` in the RTL
      - ``synth: expected 16 revision tie cells, found 8``
 
-Two more checks run inside the flow and the views:
+Three more checks run inside the flow and the views:
 
+- The floorplan stage stops, naming the port, on any pin whose box, layer
+  or port differs from ``flow/pins.tsv``.
 - The clock-tree stage stops when a register on a port path has its clock
   more than 34 ps from its clock's mean arrival at SS or FF, as the stage
   reads it on global routes. ``make check-clock-ports`` runs the same check
