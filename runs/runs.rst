@@ -5,9 +5,9 @@ One row per run that decided something. Slack is at SS with 5% derates and
 the specification's uncertainty; before the clock tree, clocks are ideal.
 Overflow at placement is the placer's density overflow; at global route it
 is the router's. ``signoff.csv`` beside this file was written by the
-sign-off command's ``--record`` in run 23, with rows for release 1.1's
-configuration (``meshlet_decoder``) and release 1.2's
-(``meshlet_decoder_1_2``), and is not edited by hand. A later
+sign-off command's ``--record``, its rows for ``meshlet_decoder`` in run 30
+(release 1.3) and those for release 1.2's configuration
+(``meshlet_decoder_1_2``) in run 23, and is not edited by hand. A later
 ``make signoff`` compares its figures with it, and ``make signoff
 SIGNOFF_FLAGS=--record`` writes it anew.
 
@@ -254,3 +254,73 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,826
      - :doc:`023_release`
+   * - 24
+     - d26f48f (first layout of 1.3); run 23's layout read
+     - routed, final; sign-off's parasitics and slack
+     - +38.5 (sign-off)
+     - 0
+     - +13.7 at FF
+     - 0
+     - 0
+     - 10,950 (flow)
+     - :doc:`024_hold_cells_first_layout`
+   * - 25
+     - working tree after c835492
+     - routed, final; sign-off's parasitics and slack
+     - +33.2 (sign-off)
+     - 0
+     - +14.9 at FF
+     - 0
+     - 0
+     - 10,937 (flow)
+     - :doc:`025_clock_stage_order`
+   * - 26
+     - working tree, copy
+     - routed, final; sign-off's parasitics and slack
+     - +32.1 (sign-off)
+     - 0
+     - +15.6 at FF
+     - 0
+     - 0
+     - 10,886 (flow)
+     - :doc:`026_trees_evened`
+   * - 27
+     - working tree after c5f2490
+     - routed, trimmed, final; whole sign-off and own checks
+     - +32.1 (sign-off)
+     - 0
+     - +15.6 at FF
+     - 0
+     - 0
+     - 10,937
+     - :doc:`027_hold_trim`
+   * - 28
+     - working tree, copy
+     - routed, trimmed, final; sign-off's parasitics and slack
+     - +25.8 (sign-off)
+     - 0
+     - +15.4 at FF
+     - 0
+     - 0
+     - 10,827 (flow)
+     - :doc:`028_route_hold_target`
+   * - 29
+     - working tree, copy
+     - routed, trimmed, final; sign-off's parasitics and slack
+     - +30.6 (sign-off)
+     - 0
+     - +15.2 at FF
+     - 0
+     - 0
+     - 10,872 (flow)
+     - :doc:`029_clock_stage_target`
+   * - 30
+     - 8b6dae2 (clean checkout, release 1.3)
+     - whole flow, SIGNOFF PASS with the goals, release bars, own checks, views
+     - +32.1 (sign-off)
+     - 0
+     - +15.6 at FF
+     - 0
+     - 0
+     - 10,937
+     - :doc:`030_release`
