@@ -120,14 +120,15 @@ The sign-off command's coverage check measured 100% of lines (943 of 943)
 and 100% of branches (254 of 254) over the twelve runs in run 17, against
 its floor of 90% for each. It does not count three points in constant
 functions or in code that constants switch off. It read 100% of lines and
-of branches again on release 1.2's sources in run 23. ``make ci`` runs this
+of branches again on release 1.2's sources in run 23 and on release 1.3's
+RTL in run 30 (943 and 254 points). ``make ci`` runs this
 check with the bench and mutant checks, and it passed in runs 7 and 8.
 
 In run 17 the sign-off command's mutant check caught 29 of the 30 mutants
 drawn over all modules (at least 85% must be caught) and 18 of the 20 drawn
 from control logic (at least 70%), and the same counts on release 1.2's
-sources in run 23. The same three as in run 11 survived in run 17, and
-each was examined:
+sources in run 23 and on release 1.3's RTL in run 30. The same three as in
+run 11 survived in runs 17 and 30, and each was examined:
 
 - The AXI slave's wait for the core's acknowledge to fall (``settle_q``)
   stuck at 0. With ``axi_clk`` at half of ``clk`` and in phase, the
