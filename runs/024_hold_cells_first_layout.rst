@@ -85,6 +85,23 @@ layout database and in the DEF.
 The first layout of release 1.3
 -------------------------------
 
+Before the layout, sign-off's frozen check was tried as the holder of the
+pins. A DEF of the outline, the rows and every pin alone, written from
+release 1.2's final DEF by a first form of ``scripts/pin_list.py``, was
+given as the start of a ``[frozen]`` table keeping ``ports``, ``pins``,
+``pin_order`` and ``outline`` (and, in a second try, without ``ports``),
+against run 23's final layout with ``signoff run --only frozen``. Both
+tries stopped the same way:
+
+::
+
+   ERROR frozen       0 of 1 items passed, 50 s
+           error run: .../frozen/start.v holds no cell in meshlet_decoder
+
+The check writes a netlist of its start and takes one without cells for an
+error, so the configuration has no frozen table, the DEF was not kept, and
+the floorplan check's comparison with the pin list holds the pins instead.
+
 The floorplan wrote all 1,571 signal pins from the list, and the floorplan
 check compared them with it (13 of 13 items on the placed layout; its 14
 bad cases failed as expected). The first clock tree put the port
