@@ -2,6 +2,8 @@
 
 module connectivity_buffer (
   input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
 
   input  logic         read_valid,
   input  logic [7:0]   read_row,
@@ -26,12 +28,14 @@ module connectivity_buffer (
   // Spread each line over four macros
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     sram_sp_256x128 u_sram (
-      .clk        (clk),
-      .enable     (macro_enable),
-      .write      (macro_write),
-      .address    (macro_address),
-      .write_data (write_data[128*macro +: 128]),
-      .read_data  (read_data[128*macro +: 128])
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .enable      (macro_enable),
+      .write       (macro_write),
+      .address     (macro_address),
+      .write_data  (write_data[128*macro +: 128]),
+      .read_data   (read_data[128*macro +: 128])
     );
   end
 

@@ -155,6 +155,8 @@ module meshlet_decoder #(
 
   connectivity_buffer u_connectivity (
     .clk          (clk),
+    .reset        (core_reset),
+    .test_enable  (scan_en),
     .read_valid   (conn_read_valid),
     .read_row     (conn_read_row),
     .read_data    (conn_read_data),

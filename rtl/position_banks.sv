@@ -49,6 +49,8 @@ module position_banks (
 
     sram_1r1w_128x64 u_bank (
       .clk           (clk),
+      .reset         (reset),
+      .test_enable   (test_enable),
       .read_enable   (bank_read[b]),
       .read_address  (bank_row[b]),
       .read_data     (macro_data),

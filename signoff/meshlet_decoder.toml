@@ -75,3 +75,10 @@ name = "request_reloaded"
 patch = "tests/faults/request_reloaded.patch"
 fails = "bench"
 says = "request address or data changed during an access"
+
+# the gated macro clocks' assertions must catch a gate held open
+[[fault]]
+name = "bank_read_gate_open"
+patch = "tests/faults/bank_read_gate_open.patch"
+fails = "bench"
+says = "position bank read clock pulsed without an access"
