@@ -94,3 +94,20 @@ bench-netlist: $(SCAN_SHIFT_DIR)/cells.v
 	  grep -q "^BENCH PASS" $(NETLIST_BENCH_DIR)/$$run.log || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# Clocks in which each macro port is accessed in the workload run, with the rising edges of its
+# gated clock, on the RTL
+# Registers start at zero, as in sign-off's bench run.
+ACCESS_COUNT_RUN ?= +test=workload
+ACCESS_COUNT_DIR := $(SIM_DIR)/access_count
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
+
+.PHONY: access-count
+access-count:
+	@mkdir -p $(ACCESS_COUNT_DIR)
+	@printf '%s\n' $(DESIGN_FILES) $(SIM_CELL_FILES) $(BENCH_FILES) tests/access_count/access_count.sv \
+	  > $(ACCESS_COUNT_DIR)/files.f
+	@echo "access-count: $(ACCESS_COUNT_RUN) on the RTL, log in $(ACCESS_COUNT_DIR)/run.log"
+	@$(POPPY) sim -f $(ACCESS_COUNT_DIR)/files.f --top meshlet_decoder_tb --seed 1 --x-initial 0 $(ACCESS_COUNT_RUN) \
+	  > $(ACCESS_COUNT_DIR)/run.log 2>&1 || { tail -n 20 $(ACCESS_COUNT_DIR)/run.log; exit 1; }
+	python3 tests/access_count/access_summary.py $(ACCESS_COUNT_DIR)/run.log
