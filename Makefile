@@ -15,7 +15,7 @@ LANES ?=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order pin-list hold-cells correlation \
+.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order pin-list hold-cells correlation power-groups \
   readme-picture spares spare-nearest clean
 all: synth
 
@@ -139,6 +139,16 @@ hold-cells:
 	$(HOLD_ENV) HOLD_SPEF=$(HOLD_SPEF_DIR)/FF.spef HOLD_CORNER=fast HOLD_ENDPOINTS=$(HOLD_DIR)/slow.tsv \
 	  HOLD_OUT=$(HOLD_DIR)/fast.tsv $(HOLD_RUN) > $(HOLD_DIR)/fast.log 2>&1 || { tail -n 5 $(HOLD_DIR)/fast.log; exit 1; }
 	@sed -n '/^group /,$$p' $(HOLD_DIR)/slow.log $(HOLD_DIR)/fast.log
+
+# Sign-off's power by group of cells, from its per-instance table of a final layout, set beside its report
+POWER_TSV ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_DEF ?= $(FINAL_BASE).def
+POWER_REPORT ?= build/signoff/$(DESIGN)/report.json
+POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
+
+power-groups:
+	python3 scripts/power_groups.py --power $(POWER_TSV) --layout $(POWER_DEF) --report $(POWER_REPORT) \
+	  --limits $(POWER_LIMITS) --settings flow/settings.tcl
 
 # The flow's timing against sign-off's, endpoint by endpoint: the flow's reading of the final database
 # on extracted wires, global routes and placement (make correlation-flow), sign-off's parasitics at

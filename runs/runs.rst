@@ -324,3 +324,13 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,937
      - :doc:`030_release`
+   * - 31
+     - working tree after 03043d6 (RTL counted); run 30's layout read
+     - no layout; run 30's power by group, macro port accesses in the workload, power estimate of the gated RTL
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`031_power_plan`
