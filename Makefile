@@ -35,7 +35,7 @@ endif
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
 
-# Continuous integration: bench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan checks
+# Continuous integration: bench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan checks and the scan domain checks
 CI_PLACED := $(BUILD_DIR)/place/place
 ci:
 	@echo "ci: bench, coverage and mutants on the RTL"
@@ -53,6 +53,8 @@ ci:
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check-floorplan CHECK_DEF=$(CI_PLACED).def
 	$(MAKE) check-floorplan-cases CHECK_DEF=$(CI_PLACED).def
+	$(MAKE) check-scan-domains CHECK_DEF=$(CI_PLACED).def
+	$(MAKE) check-scan-domains-cases CHECK_DEF=$(CI_PLACED).def
 
 # Sign-off of the whole block: the flow to GDS, sign-off compared with the figures in
 # runs/signoff.csv (give SIGNOFF_FLAGS=--record to write them anew after a change that moves

@@ -28,8 +28,10 @@ set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks clk]
 # edge before which its request and the core's acknowledge are both low, so the core's access is
 # low at the clk edge that rises with it and no core register takes the new values there. Drop
 # that edge's hold check into the core's registers, and keep it at the ports, where a scan chain
-# may end on one of these registers. Setup to the next clk edge stays single-cycle, and an
-# assertion on the request registers in axi_lite_slave checks the premise in every bench run.
+# may end on one of these registers. The scan stage stops on any chain hop between axi_clk and
+# clk, which keeps this exception safe in shift mode. Setup to the next clk edge stays
+# single-cycle, and an assertion on the request registers in axi_lite_slave checks the premise in
+# every bench run.
 # The pattern takes bus bits with or without the backslashes of a name read from Verilog.
 set handshake_registers [get_cells -regexp {u_axi\.(request_address_q|write_data|write_strobe)\\?\[[0-9]+\\?\].*|u_axi\.request_write_q.*}]
 set_false_path -hold -from $handshake_registers -to [all_registers -clock clk -data_pins]

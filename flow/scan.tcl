@@ -189,6 +189,7 @@ proc stitch_scan_chains {} {
     }
     puts "scan: chain $index of [llength $chain] flops"
   }
+  check_scan_domains
 }
 
 # Tell whether a flop must not end a chain
@@ -280,6 +281,49 @@ proc scan_chain_flops {block index} {
     set net [[$flop findITerm QN] getNet]
   }
   return $flops
+}
+
+# Stop on a chain that hops between clock domains or misses its output port
+# The shift constraints drop the hold check from the AXI handshake registers into clk registers,
+# which holds only while every chain stays in one domain.
+proc check_scan_domains {} {
+  set block [ord::get_db_block]
+  for {set index 0} {$index < $::flow::scan(chains)} {incr index} {
+    set flops [scan_chain_flops $block $index]
+    if {[llength $flops] == 0} {
+      fail "scan chain $index has no flops behind $::flow::scan(input)\[$index\]"
+    }
+
+    # Compare each flop's clock port with the one before it
+    set previous ""
+    foreach flop $flops {
+      set domain [net_root_port [[$flop findITerm CLK] getNet]]
+      if {$domain eq ""} {
+        fail "scan flop [$flop getName] has no clock port"
+      }
+      if {$previous ne "" && $domain ne $previous_domain} {
+        fail "scan chain $index hops from $previous_domain flop [$previous getName] to $domain flop [$flop getName]"
+      }
+      set previous $flop
+      set previous_domain $domain
+    }
+
+    # Trace the output port back through its buffers to the last flop
+    set out "$::flow::scan(output)\[$index\]"
+    set net [[$block findBTerm $out] getNet]
+    set driver ""
+    for {set depth 0} {$depth < 8 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr depth} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne $previous} {
+      fail "scan chain $index stops at [$previous getName] after [llength $flops] flops, short of $out"
+    }
+  }
+  puts "scan: $::flow::scan(chains) chains checked, each in one clock domain"
 }
 
 # Remove buffers and inverters that drive nothing, with their output nets
@@ -391,4 +435,5 @@ proc reorder_scan_chains {offsets} {
     incr transitions [expr {[dict size $groups] - 1}]
   }
   puts "scan: chains ordered by clock leaf, $transitions changes of leaf"
+  check_scan_domains
 }
