@@ -46,7 +46,7 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_EMPTY := fakeram_* fakeregfile_*
 
 .PHONY: floorplan place cts route trim final eco layout-images check-floorplan check-floorplan-cases \
-  check-clock-ports check-clock-ports-cases FORCE
+  check-clock-ports check-clock-ports-cases check-scan-domains check-scan-domains-cases FORCE
 
 FORCE:
 
@@ -225,6 +225,31 @@ check-floorplan-cases: $(CHECK_DEF)
 	  name=$$(basename $$case); \
 	  status=$$(cat $(BUILD_DIR)/$$name.status 2> /dev/null || echo none); \
 	  if [ "$$status" != 0 ] && [ "$$status" != none ] && grep -q -E -f $$case/expect $(BUILD_DIR)/$$name.log; then \
+	    echo "$$name: failed as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: exit $$status, expected failure not seen (see $(BUILD_DIR)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Scan chain domain check on the placed design, the scan stage's own walk of the chains
+SCAN_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF)
+SCAN_CHECK := $(LAYPNR) $(LAYPNR_FLAGS) scripts/check_scan_domains.tcl
+
+check-scan-domains: $(CHECK_DEF)
+	$(SCAN_CHECK_ENV) $(SCAN_CHECK)
+
+# Each bad case edits the placed design and must fail with its own message
+check-scan-domains-cases: $(CHECK_DEF)
+	@mkdir -p $(BUILD_DIR)
+	@passed=0; failed=0; \
+	for case in tests/cases/scan_domain_*; do \
+	  name=$$(basename $$case); \
+	  $(SCAN_CHECK_ENV) CHECK_EDIT=$$case/edit.tcl $(SCAN_CHECK) > $(BUILD_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep "^FAIL" $(BUILD_DIR)/$$name.log; \
+	  if [ $$status -ne 0 ] && grep -q -E -f $$case/expect $(BUILD_DIR)/$$name.log; then \
 	    echo "$$name: failed as expected"; passed=$$((passed + 1)); \
 	  else \
 	    echo "$$name: exit $$status, expected failure not seen (see $(BUILD_DIR)/$$name.log)"; failed=$$((failed + 1)); \
