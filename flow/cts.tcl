@@ -12,8 +12,9 @@ foreach {layer adjustment} $::flow::route(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Take the macros' clock pins off their nets
-# The tree builder would give the macros a tree of their own, far earlier than the registers.
+# Take the macros' clock gates off the tree nets
+# The tree builder would give the macros a tree of their own, far earlier than the registers, or
+# balance the gates with the registers. Each macro clock pin stays on its gate's output.
 proc detach_macro_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -22,11 +23,22 @@ proc detach_macro_clocks {} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $::flow::cts(macro_clock_pins)} {
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || $pin ni $::flow::cts(macro_clock_pins)} {
         continue
       }
-      dict lappend detached [$inst getName] [list [[$iterm getMTerm] getName] [$net getName]]
-      $iterm disconnect
+      set gate ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal] && [[$candidate getMTerm] getName] eq "GCLK"} {
+          set gate [$candidate getInst]
+        }
+      }
+      if {$gate eq "" || [llength [$net getITerms]] != 2} {
+        fail "clock pin $pin of [$inst getName] is not on a clock gate of its own"
+      }
+      set clock_input [$gate findITerm CLK]
+      dict lappend detached [$inst getName] [list $pin [$gate getName] [[$clock_input getNet] getName]]
+      $clock_input disconnect
     }
   }
   return $detached
@@ -114,16 +126,23 @@ proc tree_nets {net corner} {
 # Pick the tree net from which a buffer at a pin reaches the target arrival best
 # A stage costs its offset and a share of the distance from the net's driver. Nets whose drivers
 # stand beyond the reach count only if none is nearer, since routes stray most on long clock wires.
-proc pick_tree_net {candidates x y target offset} {
+# Up to the given count of delay buffers of the given delay may follow an early net, each costing
+# 2 ps more, and the count taken is returned after the net and the guessed arrival.
+proc pick_tree_net {candidates x y target offset {delay 0} {most 0}} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net driver arrival
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
     set guess [expr {$arrival + $offset + $::flow::cts(macro_wire_delay) * $distance}]
-    set cost [expr {abs($guess - $target) + ($distance > $::flow::cts(macro_reach) ? 1e6 + $distance : 0)}]
+    set count 0
+    if {$most > 0 && $guess < $target} {
+      set count [expr {min($most, int(round(($target - $guess) / $delay)))}]
+      set guess [expr {$guess + $count * $delay}]
+    }
+    set cost [expr {abs($guess - $target) + 2.0 * $count + ($distance > $::flow::cts(macro_reach) ? 1e6 + $distance : 0)}]
     if {$best eq "" || $cost < $best_cost} {
-      set best [list $net $guess]
+      set best [list $net $guess $count]
       set best_cost $cost
     }
   }
@@ -274,11 +293,44 @@ proc feeding_latency {inst corner} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Drive each macro's clock pins by a buffer of its own, fed from the tree net that clocks the
-# macro a little ahead of the registers that feed it
-# The macros ask 50 ps of hold, so an early clock there saves many hold buffers. The buffer stands
-# beside the tree net's driver and drives the long wire to the macro itself. Hung at the macro, that
-# wire loaded a balanced branch and made its 300 registers up to 50 ps late (run 8).
+# Feed a macro clock gate from a tree net through a chain of delay buffers, placed with the gate
+# beside the net's driver, in place of any chain that fed it before
+# Buffers and nets take different names, since a name shared by both confused sign-off's reading
+# of the parasitics (run 34).
+proc feed_gate {gate source count name slot} {
+  set block [ord::get_db_block]
+  set input [$gate findITerm CLK]
+  set net [$input getNet]
+  if {$net ne "NULL"} {
+    $input disconnect
+  }
+  while {$net ne "NULL" && [string match clknet_${name}_* [$net getName]]} {
+    set driver [[$net getFirstOutput] getInst]
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  set feed $source
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::flow::cts(delay_buffer)] clk${name}_$index]
+    set output [odb::dbNet_create $block clknet_${name}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    place_beside_driver $buffer $source $slot
+    set feed $output
+  }
+  $input connect $feed
+  place_beside_driver $gate $source $slot
+}
+
+# Hang each macro clock gate on the tree net that clocks the macro a little ahead of the registers
+# that feed it, with a buffer of its own after the gate for the wire to the pin
+# The macros ask 50 ps of hold, so an early clock there saves many hold buffers. Gate and buffer
+# stand beside the tree net's driver, so an idle port's long wire stays still too. Hung at the macro,
+# that wire loaded a balanced branch and made its 300 registers up to 50 ps late (run 8). The stage
+# delay counts the gate, the buffer and the wire.
 proc attach_macro_clocks {detached corner} {
   set block [ord::get_db_block]
   set offset $::flow::cts(macro_stage_delay)
@@ -287,52 +339,72 @@ proc attach_macro_clocks {detached corner} {
   set slots {}
   dict for {name pins} $detached {
     set inst [$block findInst $name]
-    set root [$block findNet [lindex $pins 0 1]]
-    if {![info exists candidates($root)]} {
-      set candidates($root) [tree_nets $root $corner]
+    set target [expr {[feeding_latency $inst $corner] - $::flow::cts(macro_clock_lead)}]
+    foreach item $pins {
+      lassign $item pin gate_name root_name
+      set root [$block findNet $root_name]
+      if {![info exists candidates($root)]} {
+        set candidates($root) [tree_nets $root $corner]
+      }
+      set gate [$block findInst $gate_name]
+      set iterm [$inst findITerm $pin]
+      set gated [$iterm getNet]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+      # Put a buffer between the gate and the pin
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::flow::cts(macro_buffer)] "clkbuf_macro_$index"]
+      set net [odb::dbNet_create $block "clknet_macro_$index"]
+      $net setSigType CLOCK
+      $gated setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+
+      # Feed the gate from the best tree net, and place both beside that net's driver
+      lassign [pick_tree_net $candidates($root) $x $y $target $offset $::flow::cts(delay_stage) \
+        $::flow::cts(macro_delay_buffers)] source guess count
+      dict incr slots $source
+      set slot [dict get $slots $source]
+      feed_gate $gate $source $count delay_macro_$index $slot
+      place_beside_driver $buffer $gated [expr {$slot % 2 ? 1 : 2}]
+      lappend drivers [list $gate $buffer $inst $pin $root $x $y $target $guess $count $index $source]
+      incr index
     }
-    set targets($inst) [expr {[feeding_latency $inst $corner] - $::flow::cts(macro_clock_lead)}]
-    set box [[$inst findITerm [lindex $pins 0 0]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::flow::cts(macro_buffer)] "clkbuf_macro_$index"]
-    set net [odb::dbNet_create $block "clknet_macro_$index"]
-    $net setSigType CLOCK
-    lassign [pick_tree_net $candidates($root) $x $y $targets($inst) $offset] source guess
-    [$driver findITerm A] connect $source
-    [$driver findITerm Y] connect $net
-    foreach pin $pins {
-      [$inst findITerm [lindex $pin 0]] connect $net
-    }
-    dict incr slots $source
-    set slot [dict get $slots $source]
-    place_beside_driver $driver $source $slot
-    lappend drivers [list $driver $inst [lindex $pins 0 0] $root $x $y $guess $slot]
-    incr index
   }
   detailed_placement
   route_estimate
 
-  # Correct each macro's stage offset by what the timer reads, then pick again
+  # Correct each pin's stage offset by what the timer reads, then pick again
   foreach item $drivers {
-    lassign $item driver inst pin root x y guess slot
+    lassign $item gate buffer inst pin root x y target guess count index fed
     set error [expr {[rise_arrival [get_pins [$inst getName]/$pin] $corner] - $guess}]
-    lassign [pick_tree_net $candidates($root) $x $y $targets($inst) [expr {$offset + $error}]] source guess
-    set input [$driver findITerm A]
-    if {[$input getNet] ne $source} {
-      $input disconnect
-      $input connect $source
+    lassign [pick_tree_net $candidates($root) $x $y $target [expr {$offset + $error}] \
+      $::flow::cts(delay_stage) $::flow::cts(macro_delay_buffers)] source guess new_count
+    if {$new_count != $count || $source ne $fed} {
       dict incr slots $source
-      place_beside_driver $driver $source [dict get $slots $source]
+      set slot [dict get $slots $source]
+      feed_gate $gate $source $new_count delay_macro_$index $slot
+      place_beside_driver $buffer [[$gate findITerm GCLK] getNet] [expr {$slot % 2 ? 1 : 2}]
     }
   }
   detailed_placement
   route_estimate
   foreach item $drivers {
-    lassign $item driver inst pin root
-    set_dont_touch [get_cells [$driver getName]]
-    puts [format "clock: %s at %.1f ps, the registers that feed it at %.1f ps" [$inst getName] \
-      [rise_arrival [get_pins [$inst getName]/$pin] $corner] [expr {$targets($inst) + $::flow::cts(macro_clock_lead)}]]
+    lassign $item gate buffer inst pin root x y target
+    set kept [list [$gate getName] [$buffer getName]]
+    set feed [[$gate findITerm CLK] getNet]
+    while {[string match clknet_delay_macro_* [$feed getName]]} {
+      set delay [[$feed getFirstOutput] getInst]
+      lappend kept [$delay getName]
+      set feed [[$delay findITerm A] getNet]
+    }
+    set_dont_touch [get_cells $kept]
+    puts [format "clock: %s/%s at %.1f ps through %s and %d delay buffers, the registers that feed it at %.1f ps" \
+      [$inst getName] $pin [rise_arrival [get_pins [$inst getName]/$pin] $corner] [$buffer getName] \
+      [expr {[llength $kept] - 2}] [expr {$target + $::flow::cts(macro_clock_lead)}]]
   }
 }
 
@@ -395,7 +467,7 @@ proc trim_port_registers {corner} {
     if {![info exists candidates($root)]} {
       set candidates($root) {}
       foreach candidate [tree_nets $root $corner] {
-        if {![string match clkbuf_macro_* [[lindex $candidate 1] getName]]} {
+        if {![string match clk*_macro_* [[lindex $candidate 1] getName]]} {
           lappend candidates($root) $candidate
         }
       }

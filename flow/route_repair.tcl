@@ -34,7 +34,7 @@ set_macro_hold_extra $::flow::route(routed_macro_hold_extra)
 # Rounds that lose are undone; the routing of the changes also clears most markers that the first
 # detailed route left.
 unset_dont_use $::flow::setup(hold_cells)
-repair_on_extracted_wires $::flow::route(setup_margin) $::flow::route(routed_hold_margin) \
+repair_on_extracted_wires $::flow::route(routed_setup_margin) $::flow::route(routed_hold_margin) \
   $platform/rcx_patterns.rules $route_args
 set_dont_use $::flow::setup(hold_cells)
 set_macro_hold_extra 0

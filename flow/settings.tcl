@@ -140,7 +140,12 @@ namespace eval flow {
   set cts(macro_clock_pins) {clk rclk wclk}
   set cts(macro_buffer) BUFx12_ASAP7_75t_L
   set cts(macro_clock_lead) 40
-  set cts(macro_stage_delay) 35
+  # A macro clock gate and its buffer take 72 ps from the tree net at SS on global routes, and the
+  # wire to the pin 0.3 ps a micron more (run 32)
+  set cts(macro_stage_delay) 72
+  # Near some macros no tree net is early enough for the gate's delay, so up to four delay buffers
+  # may go ahead of a gate
+  set cts(macro_delay_buffers) 4
   set cts(macro_wire_delay) 0.3
   set cts(macro_reach) 80.0
   # Macro buffers on one tree buffer stand this many rows apart, and every clock cell stays within a
@@ -173,7 +178,10 @@ namespace eval flow {
   # 2 ps more. On extracted wires that is at most 6.7 ps on register paths and scan inputs, 6.3 ps
   # into the macros and 4.3 ps between the clocks, at FF (run 24), so one routed target serves
   # every group. The repair on global routes keeps release 1.1's targets.
+  # The routed setup margin is the goal of +28.2 ps, less the 8.6 ps that the flow reads below
+  # sign-off on extracted wires (median of register paths, run 24), plus 2 ps.
   set route(setup_margin) 0
+  set route(routed_setup_margin) 22
   set route(hold_margin) 18
   set route(macro_hold_extra) 6
   set route(routed_hold_margin) 16.7

@@ -334,3 +334,33 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - n/a
      - n/a
      - :doc:`031_power_plan`
+   * - 32
+     - working tree after 371aefa, copy
+     - routed, trimmed, final; sign-off's parasitics, slack, clocks, power and drop
+     - +37.8 (sign-off)
+     - 0
+     - +13.9 at FF
+     - 0
+     - 0
+     - 10,815 (flow)
+     - :doc:`032_gated_macro_clocks`
+   * - 33
+     - working tree, copy
+     - routed, trimmed, final
+     - +20.0 (flow)
+     - 0
+     - +16.8 at FF (flow)
+     - 0
+     - 0
+     - 10,836 (flow)
+     - :doc:`033_stage_delay`
+   * - 34
+     - working tree, copy
+     - routed, trimmed, final; sign-off's parasitics and slack
+     - +21.7 (sign-off)
+     - 0
+     - +13.6 at FF
+     - 0
+     - 0
+     - 10,835 (flow)
+     - :doc:`034_delay_padding`
