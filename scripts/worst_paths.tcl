@@ -1,4 +1,4 @@
-# Worst setup paths at SS
+# Worst setup paths at SS, and the macro clock gates
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
@@ -174,6 +174,53 @@ set loop_end [lindex $loop_ends 0]
 puts [format "decode loop: %s ps, %s -> %s (%d registers)" [ps [$loop_end slack]] \
   [get_full_name [get_property $loop_end startpoint]] [get_full_name [get_property $loop_end endpoint]] \
   [llength $loop_cells]]
+
+# List each macro clock pin's gate, the gate's enable path and the clock at the pin
+# Every pin must hang on a buffer of its own behind a clock gate.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+puts [format "%-50s %-9s %-8s %-8s %s" "macro clock pin" "slack ps" "clock ps" "slew ps" "gate enable from"]
+set gated 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $::flow::cts(macro_clock_pins) {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set label [string map {\\ {}} [$inst getName]]/$name
+    set buffer [net_driver [$iterm getNet]]
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      fail "worst_paths: $label is not driven by a clock buffer"
+    }
+    set gate [net_driver [[$buffer findITerm A] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      fail "worst_paths: the buffer of $label is not driven by a clock gate"
+    }
+    # Read the enable path from its report, since the path's own properties crash on a gate check
+    set enable [get_pins [$gate getName]/ENA]
+    with_output_to_variable text [list report_checks -to $enable -path_delay max]
+    if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {([-0-9.]+)\s+slack} $text -> slack]} {
+      fail "worst_paths: no setup path into [$gate getName]/ENA"
+    }
+    set pin [get_pins [$inst getName]/$name]
+    puts [format "%-50s %+-9.2f %-8.1f %-8.1f %s" $label $slack \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max] $start]
+    incr gated
+  }
+}
+if {$gated == 0} {
+  fail "worst_paths: no macro clock pin found"
+}
 
 if {$unclassified > 0} {
   fail "worst_paths: $unclassified of the listed paths fit no group"
