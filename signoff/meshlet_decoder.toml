@@ -42,6 +42,11 @@ min = 0.0282
 figure = "hold_slack_ns"
 min = 0.008
 
+# release 1.4 gates every macro clock by its access, and draws at most 140 mW at the workload
+[[goal]]
+figure = "power_mw"
+max = 140.0
+
 # scan is stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
