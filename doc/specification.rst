@@ -327,6 +327,25 @@ register, the decoder's line registers, the issue queue entries, each gather
 stage and the output register. The credit input, the credit counter and
 ``tri_valid`` run on the free-running clock.
 
+Every SRAM port is clocked through a clock gate of its own, enabled by the
+port's access. The macro's own enable pin is driven as well, so the gate
+only stops the clock pin and its wire in the clocks in which the port is
+idle. Each gate is open while the core reset is asserted and while
+``scan_en`` is 1.
+
+============================ ========================================= =====================
+Port                         Gate enable                               Comes from
+============================ ========================================= =====================
+position bank read clock     the bank's read enable                    ``bank_read``, registered from the lane request a clock ahead
+position bank write clock    the bank's write enable                   the fill unit's ``position_enable`` register
+connectivity macro clock     the macro enable (read or write request)  the decoder's read request, decoded from its registers, or the fill unit's connectivity write register
+============================ ========================================= =====================
+
+The gates were added in release 1.4 to recover power. The macros' Liberty
+charges the same energy on every clock edge whatever the enable, and at
+the workload a bank port is accessed in 22.6% of the clocks and a
+connectivity macro in 28.1%.
+
 Physical plan
 -------------
 
@@ -429,7 +448,8 @@ right of the VDD bump. M8 and M9 carry straps of 1.96 um for each net at an
 M5 straps cross every macro at a 1.62 um pitch, because the macros draw most
 of the current through their M4 supply bars. Macro power is taken as 2.5 mW
 per connectivity macro and 1.5 mW per position bank, 34 mW in all. The
-static drop is at most 3% of 0.7 V (21 mV) on each rail. SLVT cells are at
+static drop is at most 3% of 0.7 V (21 mV) on each rail. From release 1.4
+the block draws at most 140 mW at the workload, macro estimates included. SLVT cells are at
 most 28% of all cells.
 
 Layout release
@@ -446,4 +466,6 @@ Release 1.2 changed the metal layers of release 1.1 so that a counter
 cleared in a clock in which it counts restarts at that clock's count, and
 set the release byte to 0x03. Release 1.3 lays the block out again with
 that change in the RTL and the release byte at 0x04, and keeps release
-1.1's pins, pin order and outline. Commit aaeffb9 builds release 1.2.
+1.1's pins, pin order and outline. Commit aaeffb9 builds release 1.2. Release 1.4 gates every SRAM port's clock by its
+access, sets the release byte to 0x05, and keeps release 1.1's pins, pin
+order and outline.
