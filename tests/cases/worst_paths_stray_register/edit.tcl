@@ -1,4 +1,10 @@
-# Move the worst port path's register out of the fetch unit by its name
+# Move every register outside the decoder out of its unit by its name
+# The worst paths of a layout change from run to run, so no one register is sure to be on them.
 
-set inst [[ord::get_db_block] findInst {u_fetch.desc_ready_q$_SDFF_PP0_}]
-$inst rename stray_desc_ready_q
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_(fetch|fill|issue|gather|output)\.} [$inst getName]] &&
+      [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    $inst rename stray_register_[incr count]
+  }
+}
