@@ -364,3 +364,13 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,835 (flow)
      - :doc:`034_delay_padding`
+   * - 35
+     - working tree, copy
+     - routed, trimmed, final; sign-off's parasitics, slack, clocks, power and drop
+     - +27.1 (sign-off)
+     - 0
+     - +13.6 at FF
+     - 0
+     - 0
+     - 10,836 (flow)
+     - :doc:`035_routed_setup_margin`
