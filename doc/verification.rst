@@ -100,6 +100,28 @@ fails with ``request address or data changed during an access``. This is
 the premise of the hold exception on these 47 registers in both modes'
 constraints (the integration notes, section *Constraints*).
 
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``rtl/sram_1r1w_128x64.sv``, ``rtl/sram_sp_256x128.sv``)
+checks its gated clocks both ways in every bench run. A rising edge of a
+gated clock must come with the port's enable, the core reset or the test
+enable standing just before it, or the run fails with ``position bank read
+clock pulsed without an access`` (or the write clock's or the connectivity
+macro's message). A clock whose enable stood must show its pulse in the
+high phase that follows, or the run fails with ``... missed an access``.
+Unknown enables before reset has acted are not judged there, and are left
+to the four-state reset check. A gate held open fails the first check and
+a gate held shut the second: both were tried by editing the wrapper, and
+both failed the bench with their messages. The first is the planted fault
+``bank_read_gate_open`` below.
+
+``make access-count`` counts, on the RTL in the ``workload`` run, the clocks
+in which each macro port is accessed and the rising edges of its gated
+clock. In 2,323 clocks of 0.888 ns every bank port is accessed in 512, and
+every connectivity macro in 640, and each gated clock rises in those clocks
+and in the 13 clocks of reset (run 31).
+
 Figures
 -------
 
@@ -235,6 +257,10 @@ fault's message. It caught 2 of 2 faults in runs 27 and 30:
      - the request register reloaded while its request is pending
      - the bench
      - ``request address or data changed during an access``
+   * - ``bank_read_gate_open``
+     - the position banks' read clock gate held open
+     - the bench
+     - ``position bank read clock pulsed without an access``
 
 Spares and revision ties
 ~~~~~~~~~~~~~~~~~~~~~~~~
