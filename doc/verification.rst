@@ -172,6 +172,26 @@ The three are left as redundant logic in the RTL and listed here as a
 known weakness of the bench's reach. The RTL was not changed to remove
 them.
 
+The mutant check simulates the RTL flat and without its assertions, so a
+macro clock gate held open changes no output there. An extra bench
+(``[[extra_bench]]`` in the configuration) therefore runs the locked
+bench's ``workload`` run with ``tests/macro_gates/macro_gate_check.sv``,
+which binds a check into every instance of the two macro models (32 bank
+ports and 4 connectivity macros). From the fourth clock on, each gated
+clock must rise at the clock edge when its port's enable, the core reset
+(``rst_n`` delayed by the three synchronizer stages) or ``scan_en`` stood
+before the edge, and must stay low otherwise. A run also fails if a port
+is never accessed or the number of checked ports is not 36. A gate held
+open and a gate held shut, edited into a copy of the wrappers without
+their assertions, each fail it. With the extra bench the mutant check
+caught 29 of 30 mutants over all modules and 19 of 20 in control logic,
+against 28 and 19 for the locked bench alone, which misses the read gate
+of bank 8 held open. The duplicate-byte compare and ``settle_q`` survive,
+and coverage stays at 943 of 943 lines and 254 of 254 branches. Note that
+the sign-off command does not count extra benches at a release, so a
+release's mutant figures are those of the locked bench alone. The
+gate-level check runs the locked bench only.
+
 The ``registers`` run writes every unmapped neighbour address of each
 register and checks that all registers keep their values, so that a stuck
 address bit in the ``SCRATCH`` write decode is caught.

@@ -29,6 +29,26 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# the locked bench again, with every macro clock gate checked from the macro models' pins, since
+# the mutant runs simulate the flat RTL without the wrappers' assertions
+[[extra_bench]]
+top = "meshlet_decoder_tb"
+files = [
+  "tb/models/fakeram_256x128.v",
+  "tb/models/fakeregfile_128x64.v",
+  "model/meshlet_model_pkg.sv",
+  "tb/meshlet_bench_pkg.sv",
+  "tb/l2_model.sv",
+  "tb/primitive_setup_model.sv",
+  "tb/axi_lite_master.sv",
+  "tb/descriptor_driver.sv",
+  "tb/meshlet_decoder_tb.sv",
+  "tests/macro_gates/macro_gate_check.sv",
+]
+inc = []
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
 # release 1.3 keeps release 1.0's setup margin at SS in both modes, and 8 ps of hold everywhere
 [[goal]]
 figure = "setup_slack_func_SS_ns"
