@@ -8,9 +8,9 @@ its severity, the fix that the specification now carries, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs. Rows marked
 *Release 1.1* are the cases of the work that made the block ready for a
 change in metal alone, rows marked *Release 1.2* those of that metal
-change, and rows marked *Release 1.3* those of the layout that took
-release 1.2's change into the RTL, each with the test or run that closes
-it.
+change, rows marked *Release 1.3* those of the layout that took
+release 1.2's change into the RTL, and rows marked *Release 1.4* those of
+the gated SRAM clocks, each with the test or run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +314,80 @@ it.
        attempt was judged on its routed layout with sign-off's parasitics
        and slack checks.
      - runs 24 to 29, each with sign-off's slack on its routed layout
+   * - *Release 1.4.* A bare clock gate cannot drive a macro clock pin: a
+       pin of 25 fF gives about 250 ps of slew at TT and 400 ps at SS
+       behind an ``ICGx1``, and the gates are barred from repair.
+     - high
+     - Each macro clock pin has a BUFx12 of its own after its gate, which
+       drives the wire to the pin, and gate and buffer stand beside the
+       driver of the tree net that feeds the gate, so an idle port's wire
+       stays still too. The worst-path report stops on a pin that is not
+       behind a gate and a buffer.
+     - run 36: slew at the 36 pins at most 80.9 ps at SS (sign-off's SS
+       parasitics, ``make worst-paths``) and 73.8 ps at TT, against the
+       macros' limit of 227 ps and 137.3 ps at TT in run 30, where one
+       buffer drove both pins of a bank; the bad case
+       ``worst_paths_gate_bypassed``
+   * - *Release 1.4.* A gate in the clock path delays the macro clock, which
+       would lose the 40 ps lead over the registers that feed the macro and
+       with it the hold it saves on 1,832 macro inputs; hung at the macro,
+       its long wire would load a balanced branch (run 8).
+     - high
+     - The clock stage counts the gate and buffer in the stage delay to the
+       macro (72 ps, measured in run 32) and may put up to four delay
+       buffers ahead of a gate fed from an early tree net. The gated pins
+       are not balanced with the registers.
+     - run 36: banks lead their feeding registers by 10.2 to 52.1 ps (mean
+       31.3 ps), connectivity macros 0 and 1 by 30 ps; 7,042 hold cells
+       against release 1.3's 7,383. Connectivity macros 2 and 3 come 25 ps
+       after their registers, since no tree net near them is early enough
+       (README, open items).
+   * - *Release 1.4.* A gate enable held at 1 would waste the power silently,
+       and one held at 0, or shut in reset, would lose accesses or leave a
+       macro unclocked while its domain resets.
+     - high
+     - Every gate is enabled by its port's access or the domain's
+       synchronized reset, and its test enable is ``scan_en``. An assertion
+       in each wrapper checks both ways in every bench run. A planted
+       fault holds a gate open, and an extra bench checks the gated clocks
+       from the macro models for the mutant check, which runs without
+       assertions.
+     - every bench run; the fault ``bank_read_gate_open`` in sign-off's
+       faults check (run 36); a gate held shut failed the bench with ``...
+       missed an access`` when edited in; the extra bench catches the
+       mutant of bank 8's read gate held open (commit 5ec949f)
+   * - *Release 1.4.* A gate enable that comes late in the clock, such as the
+       connectivity macros' enable decoded from the decoder and the fill
+       unit, or the bank write enables from 130 to 250 um away, could miss
+       the gate's setup at SS.
+     - medium
+     - Each enable's source is given in the specification (section *Scan and
+       clock gating*). The bank read and write enables are registers a
+       clock ahead; the connectivity enable is decoded from registers. The
+       worst-path report lists each gate's enable slack and start point at
+       SS, and none was short enough to need a register or a move.
+     - run 36: at least +87.0 ps for the connectivity macros (from the fill
+       unit's ``slot_ready_q``), +157.4 ps for the bank read gates and
+       +178.9 ps for the bank write gates (the core reset's path)
+   * - *Release 1.4.* The power figure rests on an estimate of how often the
+       ports are accessed, and sign-off reads clock-pin activity from the
+       final netlist.
+     - medium
+     - ``make access-count`` counts each port's accesses and gated clock
+       edges in the workload run on the RTL, and ``make power-groups``
+       splits sign-off's power by cell group. The configuration holds
+       power to at most 140 mW.
+     - run 31: estimate 96.6 mW from 22.6% of clocks for a bank port and
+       28.1% for a connectivity macro; run 36: 95.96 mW at sign-off
+       (macros 62.43 mW, against 146.36 mW in run 30)
+   * - *Release 1.4.* The handshake's hold exception holds in ``shift`` mode
+       only while every scan chain stays in one clock domain; a hop from a
+       handshake register into a ``clk`` register would be a real shift
+       hold path that the exception cuts.
+     - medium
+     - The scan stage checks every chain from its input to its output port
+       after stitching and after reordering, and stops, naming both flops
+       and domains, at a hop between domains or a chain that misses its
+       output. The shift constraints' comment says so.
+     - run 36 (32 chains checked at both points); the bad cases
+       ``scan_domain_hop`` and ``scan_domain_chain_cut`` fail in CI

@@ -5,12 +5,12 @@ The decoder is one flat hard block, ``meshlet_decoder``, shaped as an L
 whose notch holds primitive setup. This note gives what the chip level must
 provide and what it can rely on. Ports, registers and cycle counts are in
 the interface document (*Meshlet index decoder interface*). Figures come
-from run 30, the release run of release 1.3, whose final layout the
+from run 36, the release run of release 1.4, whose final layout the
 hand-off views are built from, or from run 17, the release run of release
-1.1, where the text says so. Release 1.3 is laid out again from RTL that
-holds release 1.2's counter change, with ``ID`` at 0x4D494404. It keeps
-release 1.1's pins, pin order and outline, while its cells, clock trees and
-wires are placed anew.
+1.1, where the text says so. Release 1.4 gates every SRAM port's clock by
+its access, with ``ID`` at 0x4D494405, and is laid out anew. It keeps
+release 1.1's pins, pin order and outline and release 1.3's function at the
+ports, while its cells, clock trees and wires are placed anew.
 
 Outline and notch
 -----------------
@@ -116,11 +116,12 @@ block's grid, which the chip's grid continues.
 The order of the pins along each edge, with each pin's layer and offset, is
 in the pin order document (*Meshlet index decoder pin order*). That list is
 generated from the final layout by ``make pin-order PIN_ORDER_RUN=N``, and
-the committed one comes from run 17. In release 1.1, 842 of the 1,571 pins
+the committed one comes from run 36 and equals run 17's but for the run
+that it names. In release 1.1, 842 of the 1,571 pins
 stand elsewhere than in release 1.0 (by up to 66.8 um), and releases 1.2
-and 1.3 keep release 1.1's pins where they are.
+to 1.4 keep release 1.1's pins where they are.
 
-In release 1.3 no pin is left to the pin placer. The floorplan writes
+From release 1.3 no pin is left to the pin placer. The floorplan writes
 every one of the 1,571 signal pins from ``flow/pins.tsv``, a list that ``make
 pin-list PIN_LIST_DEF=... PIN_LIST_RELEASE="release 1.2"`` wrote from
 release 1.2's final layout of run 23, whose pins are release 1.1's. The
@@ -145,12 +146,21 @@ so that every ``axi_clk`` rise coincides with a ``clk`` rise. The two pins
 may differ by at most 30 ps. The block's own constraints add that skew to
 every path between the domains, so the chip's clock trees must hold it. The
 block delays the shorter tree at its root toward the other's insertion
-delay. At the slow corner in run 30, sign-off read a clock latency of
-327.1 ps on ``clk`` and 358.7 ps on ``axi_clk``. The crossing paths are
+delay. At the slow corner in run 36, sign-off read a clock latency of
+314.5 ps on ``clk`` and 338.9 ps on ``axi_clk``. The crossing paths are
 timed with these latencies, on top of the 30 ps allowed between the pins.
 
 Each reset is synchronized inside the block, and either may be asserted
 alone at any time. Hold each low for at least four clocks of its domain.
+
+From release 1.4, every SRAM port inside the block is clocked through a
+clock gate of its own, enabled by the port's access, and open while the
+core reset is asserted or ``scan_en`` is 1. The chip sees no change at the
+pins and no change of function or cycle count. The gates stand beside the
+clock tree and each drives its macro pin through a buffer of its own, so
+the tree that the chip balances against, the ``clk`` latency above, holds
+the registers alone. What changes is the power: the macro clock pins switch
+only in the clocks in which their ports are accessed (section *Power*).
 
 Rules for the neighbours
 ------------------------
@@ -198,9 +208,9 @@ the built trees, and both contain the clocks, uncertainties, derates,
 drivers, loads, the budgets above, the reset exceptions and the handshake's
 hold exception (below). Their port delays refer to a register clock pin
 inside the block (``-reference_pin``), so they serve with the full netlist
-only. In release 1.3 that pin is ``u_gather.u_banks.g_bank[15].word[46]``
-for ``clk`` and ``u_axi.core_in_reset`` for ``axi_clk``, the registers whose
-clock arrival is nearest their clock's mean.
+only. In release 1.4 that pin is ``u_gather.u_banks.g_bank[14].word[0]``
+for ``clk`` and ``u_axi.read_address[0]`` for ``axi_clk``, the registers
+whose clock arrival is nearest their clock's mean.
 
 The handshake's exception lies inside the block and changes nothing at the
 ports. The AXI side loads the request's address, write flag, write data and
@@ -210,7 +220,7 @@ only while the request is high and the acknowledge low, so no core register
 takes these values at the ``clk`` edge that rises with that ``axi_clk``
 edge. Both modes therefore drop the hold check from these registers into
 the registers on ``clk`` (``set_false_path -hold``), which covers 394
-endpoints in run 30. The output ports keep their hold checks.
+endpoints in run 36. The output ports keep their hold checks.
 Setup into ``clk`` stays a single-cycle check with the 57 ps uncertainty
 between the domains. The specification gives the rule (section *Register
 crossing*), and an assertion in the AXI slave checks its premise in every
@@ -235,29 +245,28 @@ Margins to watch
 ----------------
 
 The port budgets count from the mean clock arrival at the block's
-registers. At SS in run 30, the port register whose clock arrives furthest
-from that mean on ``clk`` (``u_fetch.g_slot[1].meshlet_tag[4]``) is 17.9 ps
-from it, against the 44.4 ps that sign-off allows. It reads 15.4 ps at TT
-and 13.5 ps at FF, and the port registers on ``axi_clk`` stay within 1.7 ps.
+registers. At SS in run 36, the port register whose clock arrives furthest
+from that mean on ``clk`` (``u_fetch.g_slot[7].meshlet_tag[2]``) is 19.2 ps
+from it, against the 44.4 ps that sign-off allows. It reads 16.7 ps at TT
+and 14.9 ps at FF, and the port registers on ``axi_clk`` stay within 1.1 ps.
 
 Hold at the fast corner is the thin margin, and it will move with the next
-layout. Sign-off read in run 30, on release 1.3:
+layout. Sign-off read in run 36, on release 1.4:
 
 ==================== ======== ==============================================================================
 Check                Margin   Worst place
 ==================== ======== ==============================================================================
-setup at SS          +32.1 ps ``u_gather.g_stage[3].held[58]`` to ``u_gather.u_crossbar.g_group[0].selected[165]``,
-                              in the return crossbar, with no hold cell on it
-hold at SS           +31.9 ps ``scan_in[4]`` to ``u_issue.beat_tri_index[19]/SI``, in both modes
-hold at FF           +15.6 ps ``u_issue.g_entry[1].entry[1]`` to ``u_issue.g_entry[3].entry[73]/SI``, in both
+setup at SS          +45.3 ps ``u_axi.write_strobe[0]`` to ``u_registers.triangles[15]``, from the AXI side
+                              into the register block's counters; the decode loop has +45.8 ps
+hold at SS           +20.8 ps ``scan_in[22]`` to ``u_gather.u_crossbar.g_group[1].selected[410]/SI``, in both
                               modes
-static drop, VDD     2.04%    bank 1 (``u_gather.u_banks.g_bank[1].u_bank.u_macro``), 14.3 mV, against the
-                              limit of 3%
-static drop, VSS     1.94%    bank 8, 13.6 mV, against the limit of 3%
+hold at FF           +13.6 ps ``u_registers.register_read_data[26]`` to ``u_axi.read_data[26]``, in both modes
+static drop, VDD     0.91%    near (124.0, 66.7) um, 6.4 mV, against the limit of 3%
+static drop, VSS     0.93%    near (2.9, 78.8) um, 6.5 mV, against the limit of 3%
 ==================== ======== ==============================================================================
 
-Release 1.2 read +17.2 ps of setup at SS and +12.8 ps of hold at FF in run
-23.
+Release 1.3 read +32.1 ps of setup at SS and +15.6 ps of hold at FF in run
+30, and release 1.2 +17.2 ps and +12.8 ps in run 23.
 
 Power
 -----
@@ -274,10 +283,15 @@ for this bump pattern, and sparser bumps give more.
 
 The macros are taken at 2.5 mW per connectivity macro and 1.5 mW per
 position bank. Sign-off adds those figures to the macros' own Liberty
-power, 146.4 mW of the block's 180.8 mW at the workload in run 30, of which
-the clock takes 6.3 mW. It read a static drop of 2.04% on VDD (14.3 mV, at
-bank 1) and 1.94% on VSS (13.6 mV, at bank 8) in run 30, against the limit
-of 3%. That drop is the block's alone, from its M9 feed points down. The drop of
+power, 62.4 mW of the block's 96.0 mW at the workload in run 36, of which
+the clock tree takes 5.7 mW. It read a static drop of 0.91% on VDD
+(6.4 mV) and 0.93% on VSS (6.5 mV) in run 36, against the limit of 3%.
+Release 1.3 drew 180.8 mW, 146.4 mW of it in the macros, and dropped 2.04%
+and 1.94%. The difference is the SRAM clock gates (section *Clocks and
+resets*): the macros' Liberty charges 1.345 pJ on every edge of a clock
+pin, and a gated pin now switches only in the clocks in which its port is
+accessed. Plan the chip's grid for the workload figure, and for up to the
+ungated figure where the block is accessed in every clock. That drop is the block's alone, from its M9 feed points down. The drop of
 the chip's grid above M9, from the supply to those points, adds to it.
 
 Hand-off views
@@ -380,9 +394,9 @@ clock-to-output       40     -0.13 to +7.83
 The largest difference, 7.83 ps, is on ``scan_out[17]``. In run 8, timed
 without the drivers as the models were written, the same arcs agreed within
 1.4 ps, except the setup of ``s_axi_araddr[0]``, which read 5.7 ps more in
-the model either way. On release 1.3's views in run 30 the check passed 9
-of 9 items, and the largest difference was 7.07 ps, again on
-``scan_out[17]``, against the 15 ps allowed.
+the model either way. On release 1.4's views in run 36 the check passed 9
+of 9 items, and the largest difference was 9.57 ps, on
+``tri_meshlet[13]``, against the 15 ps allowed.
 
 ``make check-views-cases`` runs the check on three bad copies, one with a
 pin of the abstract moved off the notch edge, one with a hole in the M3
@@ -394,25 +408,26 @@ Metal-only changes
 
 Release 1.1 readied the block for releases that change its function in the
 metal and via layers alone, and release 1.2 was the first, a change of
-release 1.1's layout. Release 1.3 is laid out again from RTL that holds
-release 1.2's change, and it uses no spare, so it is the base of the next
-metal change. That change is judged against release 1.3's final database,
+release 1.1's layout. Releases 1.3 and 1.4 are laid out again from RTL
+that holds release 1.2's change, and release 1.4 uses no spare, so it is
+the base of the next metal change. That change is judged against release
+1.4's final database,
 which ``make final`` rebuilds from the committed RTL, constraints and flow
 at the default of 8 layout threads (``LAYOUT_THREADS``). The layout repeats
 exactly at a fixed thread count.
 
-Release 1.3 against release 1.2
+Release 1.4 against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.3 against release 1.2
+     - Release 1.4 against release 1.3
    * - GDS
      - take again: the block is laid out again
    * - netlists, with and without supplies
-     - take again: new synthesis and layout
+     - take again: new synthesis and layout, with the SRAM clock gates
    * - timing models, three corners
      - take again: new layout
    * - parasitics, three corners
@@ -430,11 +445,11 @@ Release 1.3 against release 1.2
      - stays: release 1.1's
    * - constraints of both modes
      - take again: new reference pins for the port budgets (section
-       *Constraints*) and the handshake's hold exception
+       *Constraints*)
 
 Take every view again. Your wires to the pins stand, since every pin is
-where release 1.2 had it. The figures compare release 1.3's views from run
-30 with release 1.2's from run 23, both written by ``make views``.
+where release 1.3 had it. The figures compare release 1.4's views from run
+36 with release 1.3's from run 30, both written by ``make views``.
 
 Making a metal change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -444,26 +459,26 @@ are at commit aaeffb9 only: the patch ``eco/release_1_2.patch``, the change
 stage (``eco/change.tcl``, ``eco/change_points.tcl``,
 ``eco/change_timing.tcl``, ``eco/settings.tcl``), the base digest
 ``eco/base.sha256``, the configuration ``signoff/meshlet_decoder_1_2.toml``
-and the make rules that run them. A metal change on release 1.3 takes them
+and the make rules that run them. A metal change on release 1.4 takes them
 as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - On release 1.3
+     - On release 1.4
    * - patch
-     - redo, against release 1.3's RTL and the locked bench's identifier
+     - redo, against release 1.4's RTL and the locked bench's identifier
    * - base digest
-     - redo, of release 1.3's final DEF and netlist
+     - redo, of release 1.4's final DEF and netlist
    * - point finding (``eco/change_points.tcl``)
      - redo. It traces release 1.1's gate shapes (an AO32 fed by two OA211
-       enables, and an OA21 enable for ``TRIANGLES``). Release 1.3's
+       enables, and an OA21 enable for ``TRIANGLES``). Release 1.4's
        synthesis gives other shapes, and the stage stops rather than guess.
    * - the change (``eco/change.tcl``)
      - redo, since its edits are release 1.2's
    * - configuration
-     - redo, with its ``[frozen]`` table against release 1.3's final DEF
+     - redo, with its ``[frozen]`` table against release 1.4's final DEF
    * - timing of the points (``eco/change_timing.tcl``)
      - carries over
    * - the stage's structure
@@ -475,19 +490,19 @@ as follows:
 The steps, in order:
 
 1. Leave ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and ``flow/`` as
-   they are, so that ``make final`` still rebuilds release 1.3.
+   they are, so that ``make final`` still rebuilds release 1.4.
 2. Bring the change stage, the configuration and their make rules back
    from commit aaeffb9.
 3. Write the RTL and bench change as a patch in ``eco/``, against release
-   1.3's RTL and the locked bench, with ``REVISION`` and ``ID_VALUE`` set
+   1.4's RTL and the locked bench, with ``REVISION`` and ``ID_VALUE`` set
    to the new number. ``make eco-source`` applies it to a copy of the
    sources, whose design file names the copy's files, and ``make
    eco-synth`` synthesizes the patched RTL, the golden source of the
    equivalence checks.
-4. Once sign-off has passed on the rebuilt release 1.3, write the digest of
+4. Once sign-off has passed on the rebuilt release 1.4, write the digest of
    its final DEF and netlist into ``eco/base.sha256`` (``make
    base-digest``).
-5. Rewrite the point finding for release 1.3's gates and the edits for your
+5. Rewrite the point finding for release 1.4's gates and the edits for your
    change. The stage finds registers by instance name and nets by tracing
    from named registers, picks spares with the spare finder
    (``scripts/spare_cells.tcl``), clears ``dont_touch`` on what it rewires
@@ -503,7 +518,7 @@ The steps, in order:
 7. Sign the change off with its own configuration, which includes the same
    locked limits, names the patched copy's design and synthesis netlist and
    the change's layout, and has a ``[frozen]`` table that starts from
-   release 1.3's final DEF::
+   release 1.4's final DEF::
 
       [frozen]
       start = "build/meshlet_decoder/final/meshlet_decoder.def"
@@ -527,9 +542,9 @@ an OAI21, an AO22, an XOR2, a BUFx8 and two SDFHx1 flops, all RVT, with a
 tie-low cell that holds their logic inputs low. The *Floorplan note*
 (section *Spare cells*) gives the reasons for the mix. The spares are named
 ``spare_cNN_type_n`` (for example ``spare_c20_nand2_0``), and each
-cluster's tie net is ``spare_cNN_tie``. In run 30 all 854 spares are free,
+cluster's tie net is ``spare_cNN_tie``. In run 36 all 854 spares are free,
 and the functional register farthest from a cluster's centre lies
-18.8 um from it, against the limit of 25 um.
+19.3 um from it, against the limit of 25 um.
 
 To find a free spare, run ``make spares``, which lists the free spares of
 each type in each arm, each cluster's centre with its free count, and the
@@ -539,7 +554,7 @@ gives up to three free spares of a type nearest a point in um, and
 instance. Both read the final DEF unless you name another with
 ``SPARES_DEF``.
 
-``eco/used_spares.txt`` lists no spare in release 1.3. Add each spare that
+``eco/used_spares.txt`` lists no spare in release 1.4. Add each spare that
 you use to it, one instance name a line. ``make check-floorplan
 CHECK_DEF=path/to/layout.def`` then checks the rest: each free spare still
 fixed in its cluster, its inputs on the tie net, and its output read by
@@ -568,8 +583,9 @@ bit, move its connection from one cell of its pair to the other, a short
 wire in metal, and give the first cell the other's unread net, since
 sign-off's frozen check counts a cell left with no connection as removed.
 ``ID`` then reads the new number. Release 1.2 moved bit 0 from its tie-low
-cell to its tie-high cell for 0x03. Release 1.3 takes 0x04 from its RTL,
-and the floorplan check reads that byte from the ties in run 30. ``make
+cell to its tie-high cell for 0x03. Release 1.3 took 0x04 from its RTL
+and release 1.4 takes 0x05, and the floorplan check reads that byte from
+the ties in run 36. ``make
 check-floorplan`` prints the byte that the ties give, and ``make spares``
 names the driving cell of each bit.
 
@@ -586,11 +602,11 @@ target set from the flow's correlation with sign-off in run 24 so that
 sign-off reads at least 8 ps of hold at FF and SS. A trim stage after
 routing then takes out hold cells on paths with less than 80 ps of setup
 slack at SS, but only where every hold path through them keeps its group's
-target. In run 30 the least hold that sign-off read
-was +15.6 ps at FF, in the functional and shift modes alike (+31.9 ps at
-SS). Release 1.1 read +12.6 ps at FF in run 17, and release 1.2 +12.8 ps
-in run 23. Your change starts from that margin, so time it at FF and SS in
-both modes, as the change stage does at its points. The final stage also
-reports scan shift hold on extracted wires
+target. In run 36 the least hold that sign-off read was +13.6 ps at FF,
+in the functional and shift modes alike (+20.8 ps at SS). Release 1.1 read
++12.6 ps at FF in run 17, release 1.2 +12.8 ps in run 23 and release 1.3
++15.6 ps in run 30. Your change starts from that margin, so time it at FF
+and SS in both modes, as the change stage does at its points. The final
+stage also reports scan shift hold on extracted wires
 (``build/meshlet_decoder/final/shift_hold.rpt``), because the layout flow
 times only the functional constraints.
