@@ -5,8 +5,8 @@ One row per run that decided something. Slack is at SS with 5% derates and
 the specification's uncertainty; before the clock tree, clocks are ideal.
 Overflow at placement is the placer's density overflow; at global route it
 is the router's. ``signoff.csv`` beside this file was written by the
-sign-off command's ``--record``, its rows for ``meshlet_decoder`` in run 30
-(release 1.3) and those for release 1.2's configuration
+sign-off command's ``--record``, its rows for ``meshlet_decoder`` in run 36
+(release 1.4) and those for release 1.2's configuration
 (``meshlet_decoder_1_2``) in run 23, and is not edited by hand. A later
 ``make signoff`` compares its figures with it, and ``make signoff
 SIGNOFF_FLAGS=--record`` writes it anew.
@@ -374,3 +374,13 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,836 (flow)
      - :doc:`035_routed_setup_margin`
+   * - 36
+     - 1e9eccd (clean checkout, release 1.4)
+     - whole flow, SIGNOFF PASS with the goals, release bars, own checks, views
+     - +45.3 (sign-off)
+     - 0
+     - +13.6 at FF
+     - 0
+     - 0
+     - 10,888
+     - :doc:`036_release`
