@@ -168,7 +168,9 @@ Pins and views
 --------------
 
 The floorplan check compared all 1,571 signal pins with ``flow/pins.tsv``
-and found them equal. The LEF abstract's 1,573 pins and its header equal
+and found them equal. At the first clock tree the port registers stood
+within 21.0 ps of their clock's mean at SS (the stage's limit is 34 ps),
+and sign-off read 19.2 ps at SS against its 44.4 ps. The LEF abstract's 1,573 pins and its header equal
 release 1.3's of run 30; the covers of M1 to M3, M8 and M9 are equal, those
 of M4 to M7 differ in small pieces next to the pin windows, where the
 block's own wires reach its pins (equal area within 0.1 um2 a layer), and
