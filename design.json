@@ -26,13 +26,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.888,
-      "target_ns": 0.888
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.776,
-      "target_ns": 1.776
+      "period_ns": 1.666,
+      "target_ns": 1.666
     }
   ],
   "reset": {

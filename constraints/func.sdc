@@ -1,7 +1,7 @@
 # Functional mode constraints
 
-# Core clock
-set clk_period 888
+# Core clock, the 1.2 GHz grade
+set clk_period 833
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # AXI clock, clk divided by two outside the block, rising with every second clk rise

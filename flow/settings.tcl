@@ -178,11 +178,11 @@ namespace eval flow {
   # 2 ps more. On extracted wires that is at most 6.7 ps on register paths and scan inputs, 6.3 ps
   # into the macros and 4.3 ps between the clocks, at FF (run 24), so one routed target serves
   # every group. The repair on global routes keeps release 1.1's targets.
-  # The routed setup margin is the goal of +28.2 ps and 2 ps more. On register paths the flow reads
-  # a median 8.6 ps below sign-off on extracted wires (run 24), but on input port paths only 1.5 ps
+  # The routed setup margin stands 10 ps above the goal of 0. On register paths the flow reads a
+  # median 8.6 ps below sign-off on extracted wires (run 24), but on input port paths only 1.5 ps
   # (run 35), and one margin serves both.
   set route(setup_margin) 0
-  set route(routed_setup_margin) 30
+  set route(routed_setup_margin) 10
   set route(hold_margin) 18
   set route(macro_hold_extra) 6
   set route(routed_hold_margin) 16.7

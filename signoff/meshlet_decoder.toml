@@ -49,10 +49,15 @@ inc = []
 plusargs = ["+test=workload"]
 timescale = "1ns/1ps"
 
-# release 1.3 keeps release 1.0's setup margin at SS in both modes, and 8 ps of hold everywhere
+# release 1.5 is the 1.2 GHz grade, whose own margin is the uncertainty; shift keeps release 1.0's
+# setup margin at SS, and every mode 8 ps of hold
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0282
+min = 0.0
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
