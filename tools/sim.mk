@@ -78,6 +78,7 @@ NETLIST_BENCH_RUNS ?= gather_latency workload registers
 NETLIST_BENCH_DIR := $(SIM_DIR)/netlist_bench
 BENCH_DESIGN ?= design.json
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
+BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
 
 .PHONY: bench-netlist
 bench-netlist: $(SCAN_SHIFT_DIR)/cells.v
@@ -88,7 +89,7 @@ bench-netlist: $(SCAN_SHIFT_DIR)/cells.v
 	@failed=0; \
 	for run in $(NETLIST_BENCH_RUNS); do \
 	  echo "bench-netlist: +test=$$run on $(NETLIST_BENCH_NETLIST)"; \
-	  $(POPPY) sim -f $(NETLIST_BENCH_DIR)/files.f --top meshlet_decoder_tb --seed 1 +test=$$run +period_ns=0.888 \
+	  $(POPPY) sim -f $(NETLIST_BENCH_DIR)/files.f --top meshlet_decoder_tb --seed 1 +test=$$run +period_ns=$(BENCH_PERIOD) \
 	    > $(NETLIST_BENCH_DIR)/$$run.log 2>&1; \
 	  grep -h "FIGURE\|BENCH" $(NETLIST_BENCH_DIR)/$$run.log; \
 	  grep -q "^BENCH PASS" $(NETLIST_BENCH_DIR)/$$run.log || failed=$$((failed + 1)); \
