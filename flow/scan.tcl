@@ -272,11 +272,30 @@ proc scan_next_flop {net {depth 0}} {
   return ""
 }
 
+# Count the block's scan flops, the longest walk that a chain can take
+proc scan_flop_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Return a chain's flops in order, from its scan input port
-proc scan_chain_flops {block index} {
+# A chain wired back on itself would keep the walk going, so it stops after as many steps as the
+# block has scan flops.
+proc scan_chain_flops {block index {limit 0}} {
+  if {$limit == 0} {
+    set limit [scan_flop_count $block]
+  }
   set flops {}
   set net [[$block findBTerm "$::flow::scan(input)\[$index\]"] getNet]
   while {[set flop [scan_next_flop $net]] ne ""} {
+    if {[llength $flops] >= $limit} {
+      fail "scan chain $index loops: the walk reached flop [$flop getName] again after $limit steps"
+    }
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
@@ -288,8 +307,9 @@ proc scan_chain_flops {block index} {
 # which holds only while every chain stays in one domain.
 proc check_scan_domains {} {
   set block [ord::get_db_block]
+  set limit [scan_flop_count $block]
   for {set index 0} {$index < $::flow::scan(chains)} {incr index} {
-    set flops [scan_chain_flops $block $index]
+    set flops [scan_chain_flops $block $index $limit]
     if {[llength $flops] == 0} {
       fail "scan chain $index has no flops behind $::flow::scan(input)\[$index\]"
     }
@@ -355,9 +375,10 @@ proc scan_drop_dead_cells {nets} {
 # one clocked nearest the mean arrival does (offsets holds each flop's distance from the mean).
 proc reorder_scan_chains {offsets} {
   set block [ord::get_db_block]
+  set limit [scan_flop_count $block]
   set transitions 0
   for {set index 0} {$index < $::flow::scan(chains)} {incr index} {
-    set flops [scan_chain_flops $block $index]
+    set flops [scan_chain_flops $block $index $limit]
     if {[llength $flops] < 3} {
       continue
     }
