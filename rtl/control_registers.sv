@@ -124,6 +124,31 @@ module control_registers (
     end
   end
 
+  // Check that every write takes effect at the clock edge after its access
+  // The AXI side's request crosses into clk with one core period and no further stage, and these
+  // checks catch a stage added on that path.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !$past(reset) && $past(write_control) |-> enable == $past(register_write_data[0]))
+    else $error("register write to CONTROL did not take effect in the clock after its access");
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !$past(reset) && $past(write_error) |-> error == (($past(error) & ~$past(register_write_data[3:0])) | $past(error_new)))
+    else $error("register write to ERROR did not take effect in the clock after its access");
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !$past(reset) && $past(clear_meshlets) |-> meshlets == {31'd0, $past(meshlet_sent)})
+    else $error("register write to MESHLETS did not take effect in the clock after its access");
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !$past(reset) && $past(clear_triangles) |-> triangles == {28'd0, $past(triangles_sent)})
+    else $error("register write to TRIANGLES did not take effect in the clock after its access");
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !$past(reset) && $past(clear_beats) |-> beats == {31'd0, $past(beat_sent)})
+    else $error("register write to BEATS did not take effect in the clock after its access");
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !$past(reset) && $past(clear_credit_wait) |-> credit_waits == {31'd0, $past(credit_wait)})
+    else $error("register write to CREDIT_WAIT did not take effect in the clock after its access");
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !$past(reset) && $past(write_scratch) |-> scratch == (($past(scratch) & ~$past(strobe_mask)) | ($past(register_write_data) & $past(strobe_mask))))
+    else $error("register write to SCRATCH did not take effect in the clock after its access");
+
   // Select the read data
   logic [31:0] status;
   logic [31:0] read_value;

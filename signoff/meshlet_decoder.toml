@@ -112,3 +112,10 @@ name = "bank_read_gate_open"
 patch = "tests/faults/bank_read_gate_open.patch"
 fails = "bench"
 says = "position bank read clock pulsed without an access"
+
+# the register block's assertions must catch a write that takes effect a clock late
+[[fault]]
+name = "register_write_late"
+patch = "tests/faults/register_write_late.patch"
+fails = "bench"
+says = "did not take effect in the clock after its access"
