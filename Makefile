@@ -15,7 +15,7 @@ LANES ?=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths worst-paths-cases pin-order pin-list hold-cells correlation power-groups \
+.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths setup-classes worst-paths-cases pin-order pin-list hold-cells correlation power-groups \
   readme-picture spares spare-nearest clean
 all: synth
 
@@ -151,6 +151,12 @@ POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
 power-groups:
 	python3 scripts/power_groups.py --power $(POWER_TSV) --layout $(POWER_DEF) --report $(POWER_REPORT) \
 	  --limits $(POWER_LIMITS) --settings flow/settings.tcl
+
+# Sign-off's setup slack at SS by path class, from its functional timing table
+CLASSES_TABLE ?= build/signoff/$(DESIGN)/timing/func/SS/sta.tsv
+
+setup-classes:
+	python3 scripts/setup_classes.py $(CLASSES_TABLE)
 
 # The flow's timing against sign-off's, endpoint by endpoint: the flow's reading of the final database
 # on extracted wires, global routes and placement (make correlation-flow), sign-off's parasitics at

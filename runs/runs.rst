@@ -384,3 +384,13 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,888
      - :doc:`036_release`
+   * - 37
+     - 1e9eccd
+     - run 36's layout at 833 ps, sign-off parasitics and slack only
+     - -9.7 (sign-off)
+     - -93.2
+     - +13.6 at FF
+     - 0
+     - not run
+     - 10,888
+     - :doc:`037_grade_measurement`
