@@ -177,20 +177,33 @@ weakness of the bench's reach. The RTL was not changed to remove them.
 
 The mutant check simulates the RTL flat and without its assertions, so a
 macro clock gate held open changes no output there. An extra bench
-(``[[extra_bench]]`` in the configuration) therefore runs the locked
-bench's ``workload`` run with ``tests/macro_gates/macro_gate_check.sv``,
-which binds a check into every instance of the two macro models (32 bank
-ports and 4 connectivity macros). From the fourth clock on, each gated
-clock must rise at the clock edge when its port's enable, the core reset
+(``[[extra_bench]]`` in the configuration) therefore runs all twelve runs
+of the locked bench with ``tests/macro_gates/macro_gate_check.sv``, which
+binds a check into every instance of the two macro models (32 bank ports
+and 4 connectivity macros). From the fourth clock on, each gated clock
+must rise at the clock edge when its port's enable, the core reset
 (``rst_n`` delayed by the three synchronizer stages) or ``scan_en`` stood
-before the edge, and must stay low otherwise. A run also fails if a port
-is never accessed or the number of checked ports is not 36. A gate held
-open and a gate held shut, edited into a copy of the wrappers without
-their assertions, each fail it. With the extra bench the mutant check
-caught 29 of 30 mutants over all modules and 19 of 20 in control logic,
-against 28 and 19 for the locked bench alone, which misses the read gate
-of bank 8 held open. The duplicate-byte compare and ``settle_q`` survive,
-and coverage stays at 943 of 943 lines and 254 of 254 branches. Note that
+before the edge, and must stay low otherwise. The synchronizer has no
+asynchronous set, so the modelled reset also rises three edges after
+``rst_n`` falls in traffic. The check holds in all twelve runs, the core
+resets of ``core_reset``, ``idle_reset`` and ``registers`` included. Only
+the ``workload`` run requires every port to be accessed, and every run
+fails if the number of checked ports is not 36. A gate held open and a
+gate held shut, edited into a copy of the wrappers without their
+assertions, each fail it.
+
+You can take this check as the form for the locked bench itself. It is
+bound into the macro models and reads only their pins and the bench's
+clock, resets and ``scan_en``, so it joins the bench as one more file and
+changes none of the bench's own files.
+
+With the extra bench in all twelve runs, sign-off's mutant check caught
+29 of 30 mutants over all modules and 19 of 20 in control logic, as with
+the ``workload`` run alone, against 28 and 19 for the locked bench alone,
+which misses the read gate of bank 8 held open. The duplicate-byte compare
+and ``settle_q`` survive, and coverage stays at 943 of 943 lines and 254
+of 254 branches (sign-off's coverage and mutants checks, commit 2b1109b
+with the extra bench's twelve runs). Note that
 the sign-off command does not count extra benches at a release, so a
 release's mutant figures are those of the locked bench alone. The
 gate-level check runs the locked bench only.

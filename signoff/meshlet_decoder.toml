@@ -46,7 +46,20 @@ files = [
   "tests/macro_gates/macro_gate_check.sv",
 ]
 inc = []
-plusargs = ["+test=workload"]
+plusargs = [
+  "+test=workload",
+  "+test=gather_latency",
+  "+test=core_reset",
+  "+test=axi_reset",
+  "+test=idle_reset",
+  "+test=conflicts",
+  "+test=credits",
+  "+test=codes",
+  "+test=slot_reuse",
+  "+test=random +seed=1",
+  "+test=malformed",
+  "+test=registers",
+]
 timescale = "1ns/1ps"
 
 # release 1.5 is the 1.2 GHz grade, whose own margin is the uncertainty; shift keeps release 1.0's

@@ -21,6 +21,8 @@ module macro_gate_check #(
 );
 
   // Model the core reset as rst_n delayed by its synchronizer's stages
+  // The synchronizer is a plain shift register of clk with no asynchronous set, so the reset
+  // both rises and falls three rising edges after rst_n is sampled, also when rst_n falls in traffic.
   localparam int RESET_STAGES = 3;
 
   bit [RESET_STAGES-1:0] rst_n_history = '0;
@@ -32,9 +34,12 @@ module macro_gate_check #(
   int      gated_edges = 0;
   longint  clocks = 0;
   longint  accesses = 0;
+  string   test_name = "workload";
 
-  initial
+  initial begin
     macro_gate_check_pkg::checkers++;
+    void'($value$plusargs("test=%s", test_name));
+  end
 
   // Take the access, the test enable and the modelled core reset as they stood before the edge
   always @(posedge clk) begin
@@ -68,10 +73,12 @@ module macro_gate_check #(
     gated_edges = 0;
   end
 
-  // Fail a run that never accessed the port, since its gate was then checked one way only
+  // Fail the workload run if it never accessed the port, since its gate was then checked one way only
+  // Other runs may leave a port idle.
   final
-    if (accesses == 0)
-      $error("macro_gate_check: %s port was not accessed in %0d judged clocks (%m)", PORT, clocks);
+    if (test_name == "workload" && accesses == 0)
+      $error("macro_gate_check: %s port was not accessed in %0d judged clocks of the workload run (%m)",
+             PORT, clocks);
 
 endmodule
 
