@@ -9,7 +9,7 @@ to eight triangles per clock, and sends the triangles, with the positions of
 the vertices that they use for the first time, to primitive setup over a
 credit-based link.
 
-The block is built in ASAP7 at 1.125 GHz as one flat level named
+The block is built in ASAP7 at 1.2 GHz as one flat level named
 ``meshlet_decoder``, with about 50,000 standard cells and 20 SRAM macros in an
 L-shaped outline. Port and register details are in the interface document
 (*Meshlet index decoder interface*).
@@ -355,19 +355,41 @@ Clocks and budgets
 =========== ============ ============ =====================================
 Clock       ``func``     ``shift``    Source
 =========== ============ ============ =====================================
-``clk``     0.888 ns     10 ns        core clock pin
-``axi_clk`` 1.776 ns     10 ns        AXI4-Lite clock pin, in phase
+``clk``     0.833 ns     10 ns        core clock pin
+``axi_clk`` 1.666 ns     10 ns        AXI4-Lite clock pin, in phase
 =========== ============ ============ =====================================
 
 The setup corner is SS at 0.63 V and 100 C with 5% OCV derates, and hold is
 checked at SS and FF. Uncertainty is 27 ps for setup and 8 ps for hold.
 
-A stage between two scan flops at SS has about 680 ps for logic and wire:
-888 ps less 27 ps of uncertainty, about 35 ps of setup and 15 ps of skew,
-divided by 1.05 for the derate, less 92 ps of clock-to-output. An L2 return
-input has 888 - 480 = 408 ps less the same margins, about 330 ps, so every
-``l2_rsp`` and ``desc`` input is registered at the pin and every output
-leaves a register directly.
+The block comes in two speed grades, laid out alike. The core clock follows
+the L2's return rate of one 64-byte line per clock, and ``axi_clk`` is
+always ``clk`` divided by two from the same root.
+
+======= ============ ============ =============== =========================
+Grade   ``clk``      ``axi_clk``  L2 return rate  Releases
+======= ============ ============ =============== =========================
+1.125   0.888 ns     1.776 ns     72 GB/s         1.0 to 1.4
+1.2     0.833 ns     1.666 ns     76.8 GB/s       from 1.5
+======= ============ ============ =============== =========================
+
+The port delays below are absolute times that the neighbouring units take,
+so they do not change with the grade. The scan ports' and the resets'
+budgets are shares of their clock's period and scale with it. A stage
+between two scan flops at SS has about 630 ps for logic and wire at 833 ps:
+833 ps less 27 ps of uncertainty, about 35 ps of setup and 15 ps of skew,
+divided by 1.05 for the derate, less 92 ps of clock-to-output (680 ps at
+888 ps). An L2 return input has 833 - 480 = 353 ps less the same margins,
+about 275 ps (330 ps at 888 ps), so every ``l2_rsp`` and ``desc`` input is
+registered at the pin and every output leaves a register directly.
+
+Sign-off holds the registers on port paths within 5% of the period of
+their clock's mean arrival, which is 41.7 ps for ``clk`` at 833 ps. Hold
+does not depend on the period, and both clocks scale together, so a
+layout that meets the 1.2 GHz grade also meets the 1.125 GHz one. There,
+every path between registers and every port path with an absolute budget
+gains 55 ps of setup, and the scan and reset ports, whose budgets scale,
+gain 70% of that, 38.5 ps.
 
 The macros have only a typical timing view. They take a 10% derate, and
 every figure that rests on them is an estimate.
