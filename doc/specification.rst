@@ -490,4 +490,6 @@ set the release byte to 0x03. Release 1.3 lays the block out again with
 that change in the RTL and the release byte at 0x04, and keeps release
 1.1's pins, pin order and outline. Commit aaeffb9 builds release 1.2. Release 1.4 gates every SRAM port's clock by its
 access, sets the release byte to 0x05, and keeps release 1.1's pins, pin
-order and outline.
+order and outline. Release 1.5 is the 1.2 GHz grade of release 1.4's
+design. It sets the release byte to 0x06, lays the block out again at
+833 ps, and keeps the same pins, pin order, outline and abstract.
