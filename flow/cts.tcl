@@ -76,13 +76,17 @@ proc balance_trees {corner} {
   foreach clock [all_clocks] {
     dict set latencies [get_name $clock] [register_latency [get_name $clock] $corner]
   }
-  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
   dict for {clock latency} $latencies {
     set bterm [$block findBTerm $clock]
     lassign [$bterm getFirstPinLocation] found x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]]
     set stage $::flow::cts(delay_stage)
     set count 0
+    set target $latest
+    if {$latency < $latest} {
+      set target [expr {$latest - $::flow::cts(delay_chain_lead)}]
+    }
     while {$target - $latency > $stage / 2.0} {
       set added [expr {max(1, round(0.7 * ($target - $latency) / $stage))}]
       for {set buffer 0} {$buffer < $added} {incr buffer} {
@@ -434,6 +438,85 @@ proc mean_arrival {iterms corner} {
   return [expr {$total / [llength $iterms]}]
 }
 
+# Return the clock gate whose branch holds a clock pin, or an empty string below no gate
+proc branch_gate {iterm} {
+  set driver [[branch_root $iterm] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Hang each clock gate whose port registers the tree clocks late or early on a tree net that moves
+# them to the clock's mean
+# A gate's branch stands off the mean by different shares at SS and FF (about 20 ps late at SS and
+# 25 ps at FF behind the output unit's gate in run 38), so the gate moves by the mean of the two
+# offsets, counted in SS time. Port registers moved singly cannot come earlier than their gate.
+proc advance_gate_branches {} {
+  set at_ports [port_registers]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set offsets {}
+    set means {}
+    foreach corner $::corners {
+      set arrivals [register_arrivals $name $corner]
+      set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+      dict set means $corner $mean
+      dict for {pin time} $arrivals {
+        if {![dict exists $at_ports [get_full_name [$pin instance]]]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set gate [branch_gate [$inst findITerm [get_property $pin lib_pin_name]]]
+        if {$gate ne ""} {
+          dict lappend offsets [$gate getName] $corner [expr {$time - $mean}]
+        }
+      }
+    }
+
+    # Candidates are the clock's own tree nets above its gates
+    set root [[[ord::get_db_block] findBTerm $name] getNet]
+    set candidates {}
+    foreach candidate [tree_nets $root slow] {
+      if {![string match clk*_macro_* [[lindex $candidate 1] getName]]} {
+        lappend candidates $candidate
+      }
+    }
+    set scale [expr {[dict get $means slow] / [dict get $means fast]}]
+    puts "clock: [dict size $offsets] $name gates clock port registers"
+    dict for {gate_name pairs} $offsets {
+      set sums {slow 0.0 fast 0.0}
+      set counts {slow 0 fast 0}
+      foreach {corner offset} $pairs {
+        dict set sums $corner [expr {[dict get $sums $corner] + $offset}]
+        dict incr counts $corner
+      }
+      set slow_offset [expr {[dict get $sums slow] / [dict get $counts slow]}]
+      set fast_offset [expr {[dict get $sums fast] / [dict get $counts fast]}]
+      set shift [expr {($slow_offset + $fast_offset * $scale) / 2.0}]
+      if {abs($shift) <= $::flow::cts(gate_trim)} {
+        puts [format "clock: gate %s stays, %+.1f ps off the mean at SS and %+.1f ps at FF" $gate_name \
+          $slow_offset $fast_offset]
+        continue
+      }
+      set gate [[ord::get_db_block] findInst $gate_name]
+      set clock_pin [$gate findITerm CLK]
+      set before [rise_arrival [get_pins $gate_name/CLK] slow]
+      lassign [$gate getLocation] x y
+      lassign [pick_tree_net $candidates $x $y [expr {$before - $shift}] 0] source guess
+      if {$source eq "" || $source eq [$clock_pin getNet]} {
+        puts [format "clock: gate %s stays, %+.1f ps off the mean at SS and %+.1f ps at FF" $gate_name \
+          $slow_offset $fast_offset]
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $source
+      puts [format "clock: gate %s moved to %s, %+.1f ps off the mean at SS and %+.1f ps at FF, aiming %.1f ps earlier" \
+        $gate_name [$source getName] $slow_offset $fast_offset $shift]
+    }
+  }
+}
+
 # Move the port registers that the tree clocks far from its mean onto buffers of their own
 # Registers on one leaf net go together, a few to a buffer, each buffer fed from the tree net whose
 # arrival brings them nearest the mean. The macros' own clock nets are no candidates.
@@ -453,6 +536,9 @@ proc trim_port_registers {corner} {
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
       set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if {[string match clknet_port_* [[$iterm getNet] getName]]} {
+        continue
+      }
       dict lappend groups [list $name [[$iterm getNet] getName] [expr {$time > $mean}]] $iterm
     }
   }
@@ -461,6 +547,9 @@ proc trim_port_registers {corner} {
   set offset $::flow::cts(port_stage_delay)
   set drivers {}
   set index 0
+  while {[$block findInst clkbuf_port_$index] ne "NULL"} {
+    incr index
+  }
   dict for {key iterms} $groups {
     lassign $key clock
     set root [branch_root [lindex $iterms 0]]
@@ -572,6 +661,9 @@ foreach clock [all_clocks] {
 reorder_scan_chains $offsets
 keep_spare_flops
 detailed_placement
+route_estimate
+advance_gate_branches
+keep_clock_cells_fed
 route_estimate
 trim_port_registers slow
 keep_clock_cells_fed

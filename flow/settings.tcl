@@ -137,6 +137,11 @@ namespace eval flow {
   set cts(max_slew) 60
   set cts(delay_buffer) BUFx4_ASAP7_75t_L
   set cts(delay_stage) 20
+  # A clock that takes delay buffers to match the latest tree aims this far below it. The clk tree's
+  # long wires read 33 ps shorter at sign-off than in this stage's estimate, the axi_clk tree's
+  # buffer chain 12 ps (run 36), and every AXI launch into clk that comes late costs the crossing's
+  # setup.
+  set cts(delay_chain_lead) 20
   set cts(macro_clock_pins) {clk rclk wclk}
   set cts(macro_buffer) BUFx12_ASAP7_75t_L
   set cts(macro_clock_lead) 40
@@ -163,10 +168,13 @@ namespace eval flow {
   # trim reads global routes, which stray, so it stays high. At 20 ps it moved a register read
   # 27 ps late to 30 ps early at sign-off.
   set cts(port_trim) 30
+  # A clock gate moves to another tree net where its port registers stand this far off the mean
+  set cts(gate_trim) 10
   set cts(port_buffer) BUFx4_ASAP7_75t_L
   set cts(port_stage_delay) 30
   set cts(port_fanout) 16
-  # This stage reads above sign-off (57.6 ps against 42.8 ps in run 8), so 34 ps leaves sign-off 10 ps.
+  # This stage reads above sign-off (57.6 ps against 42.8 ps in run 8), so 34 ps leaves sign-off's
+  # bar of 5% of the 833 ps period (41.7 ps) 7.7 ps.
   set cts(port_offset_limit) 34
 
   # Routing
@@ -203,12 +211,13 @@ namespace eval flow {
   # Hold cells come off, or down a size, on paths short of setup slack at SS, where every hold path
   # through them keeps its group's target at FF and SS on extracted wires, with a guard. The targets
   # are the routed repair's: 8 ps, what the flow reads above sign-off near 8 ps, and 2 ps (run 24).
-  # Output ports, where the flow reads less than sign-off, keep 10 ps. A rerouted neighbour moves an
+  # Output ports, where the flow reads less than sign-off, keep 10 ps. Input ports keep 17.2 ps, since
+  # their worst read 14.0 ps here and 6.8 ps at sign-off at FF in run 38. A rerouted neighbour moves an
   # untouched endpoint by about 0.001 ps, which the tolerance allows.
   variable trim
   set trim(setup_below) 80
   set trim(guard) 2
-  set trim(hold_margins) {register 16.7 macro_input 16.3 crossing 14.3 input_port 12.7 scan_input 16.4
+  set trim(hold_margins) {register 16.7 macro_input 16.3 crossing 14.3 input_port 17.2 scan_input 16.4
     output_port 10.0 macro_output 16.7 scan_enable 16.4}
   set trim(tolerance) 0.2
   set trim(retries) 2
