@@ -394,3 +394,23 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - not run
      - 10,888
      - :doc:`037_grade_measurement`
+   * - 38
+     - 2b1109b and the clock stage's gate move
+     - whole flow at 833 ps, sign-off parasitics and slack only
+     - +13.3 (sign-off)
+     - 0
+     - +6.8 at FF
+     - 0
+     - 0
+     - 10,797 (flow)
+     - :doc:`038_first_layout_833`
+   * - 39
+     - run 38 with input ports at 17.2 ps in the trim
+     - whole flow, sign-off parasitics and slack only
+     - +13.6 (sign-off)
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0
+     - 10,816 (flow)
+     - :doc:`039_input_hold_target`
