@@ -100,6 +100,21 @@ fails with ``request address or data changed during an access``. This is
 the premise of the hold exception on these 47 registers in both modes'
 constraints (the integration notes, section *Constraints*).
 
+Register access interval
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register write takes effect at the first ``clk`` edge after the core
+side accepts it (specification, section *Register crossing*), and
+the locked bench reads the counters only within a window. Assertions in
+``rtl/control_registers.sv`` therefore check, in every bench run, that
+each write to ``CONTROL``, ``ERROR``, ``SCRATCH`` or a counter shows its
+value at the next ``clk`` edge, a counter restarting at that clock's
+count. A stage added on the access path fails them with ``register write
+to TRIANGLES did not take effect in the clock after its access`` (or the
+register's own name). The planted fault ``register_write_late`` delays the
+``TRIANGLES`` clear by a clock and fails the ``registers`` run so, in the
+simulator and in sign-off's faults check.
+
 Gated macro clocks
 ~~~~~~~~~~~~~~~~~~
 
@@ -276,7 +291,8 @@ Planted faults
 The sign-off command's faults check applies each planted fault that the
 configuration names (``[[fault]]`` in ``signoff/meshlet_decoder.toml``),
 runs the fault's check, and passes only if that check fails with the
-fault's message. It caught 2 of 2 faults in runs 27 and 30:
+fault's message. It caught 4 of 4 faults in the release run of release
+1.5 (run 40):
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +313,10 @@ fault's message. It caught 2 of 2 faults in runs 27 and 30:
      - the position banks' read clock gate held open
      - the bench
      - ``position bank read clock pulsed without an access``
+   * - ``register_write_late``
+     - a clear of ``TRIANGLES`` taking effect a clock late
+     - the bench
+     - ``did not take effect in the clock after its access``
 
 Spares and revision ties
 ~~~~~~~~~~~~~~~~~~~~~~~~

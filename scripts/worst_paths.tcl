@@ -155,6 +155,10 @@ foreach path_end [lrange $ends 0 9] {
     [get_full_name $start] [get_full_name $end]]
 }
 
+if {$unclassified > 0} {
+  fail "worst_paths: $unclassified of the listed paths fit no group"
+}
+
 # Find the decode loop's own worst path
 set loop_cells {}
 foreach cell [all_registers -cells] {
@@ -174,6 +178,32 @@ set loop_end [lindex $loop_ends 0]
 puts [format "decode loop: %s ps, %s -> %s (%d registers)" [ps [$loop_end slack]] \
   [get_full_name [get_property $loop_end startpoint]] [get_full_name [get_property $loop_end endpoint]] \
   [llength $loop_cells]]
+
+# List each position bank's worst setup path into its data register and onward from it
+# Bank 7 is the farthest from the crossbar's second stage, and every bank must keep latency 6.
+set bank_words {}
+foreach cell [all_registers -cells] {
+  if {[regexp {^u_gather\.u_banks\.g_bank\\?\[([0-9]+)\\?\]\.word} [get_full_name $cell] -> bank]} {
+    dict lappend bank_words $bank $cell
+  }
+}
+if {[dict size $bank_words] != 16} {
+  fail "worst_paths: data registers found for [dict size $bank_words] position banks, not 16"
+}
+puts [format "%-6s %-10s %-10s %s" bank "read ps" "onward ps" "onward end"]
+foreach bank [lsort -integer [dict keys $bank_words]] {
+  set words [dict get $bank_words $bank]
+
+  # Read both paths from their reports, since the path objects of a macro's arcs crash the timer
+  with_output_to_variable read_text [list report_checks -to $words -path_delay max]
+  with_output_to_variable onward_text [list report_checks -from $words -path_delay max]
+  if {![regexp {([-0-9.]+)\s+slack} $read_text -> read_slack]
+      || ![regexp {([-0-9.]+)\s+slack} $onward_text -> onward_slack]
+      || ![regexp {Endpoint: (\S+)} $onward_text -> onward_end]} {
+    fail "worst_paths: no setup path into or out of bank $bank's data register"
+  }
+  puts [format "%-6d %+-10.2f %+-10.2f %s" $bank $read_slack $onward_slack $onward_end]
+}
 
 # List each macro clock pin's gate, the gate's enable path and the clock at the pin
 # Every pin must hang on a buffer of its own behind a clock gate.
@@ -222,7 +252,4 @@ if {$gated == 0} {
   fail "worst_paths: no macro clock pin found"
 }
 
-if {$unclassified > 0} {
-  fail "worst_paths: $unclassified of the listed paths fit no group"
-}
 puts "worst_paths: done"
