@@ -27,8 +27,10 @@ synthesis then passed the check with no gate beyond 10 ps (14.5 ps at SS,
 25.1 ps at FF), so the move did not act in this run.
 
 ``axi_clk``'s delay chain now aims 20 ps below ``clk``'s latency. The
-chain still took eight buffers, 9.5 ps below ``clk`` on the stage's
-estimate, since one buffer is about 30 ps.
+chain still took eight buffers, as the tries before the change did, and
+ended 9.5 ps below ``clk`` on the stage's estimate against the aim of
+20 ps: its first round adds eight buffers of about 30 ps at once, and the
+loop only adds. The aim has not acted.
 
 ================================ ============== =================
 Figure                           Run 37         Run 38

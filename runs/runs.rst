@@ -5,8 +5,8 @@ One row per run that decided something. Slack is at SS with 5% derates and
 the specification's uncertainty; before the clock tree, clocks are ideal.
 Overflow at placement is the placer's density overflow; at global route it
 is the router's. ``signoff.csv`` beside this file was written by the
-sign-off command's ``--record``, its rows for ``meshlet_decoder`` in run 36
-(release 1.4) and those for release 1.2's configuration
+sign-off command's ``--record``, its rows for ``meshlet_decoder`` in run 40
+(release 1.5) and those for release 1.2's configuration
 (``meshlet_decoder_1_2``) in run 23, and is not edited by hand. A later
 ``make signoff`` compares its figures with it, and ``make signoff
 SIGNOFF_FLAGS=--record`` writes it anew.
@@ -414,3 +414,23 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,816 (flow)
      - :doc:`039_input_hold_target`
+   * - 40
+     - 10a9358 (clean checkout, release 1.5)
+     - whole flow at 833 ps, SIGNOFF PASS with the goals, release bars, own checks, views
+     - +13.6 (sign-off)
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0
+     - 10,868
+     - :doc:`040_release`
+   * - 41
+     - 10a9358, the period at 888 ps
+     - run 40's layout at 888 ps, sign-off parasitics and slack only
+     - +68.6 (sign-off)
+     - 0
+     - +10.4 at FF
+     - 0
+     - not run
+     - 10,868
+     - :doc:`040_release`
