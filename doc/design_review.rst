@@ -9,8 +9,9 @@ or flow run that covers it. Bench runs are named by their plusargs. Rows marked
 *Release 1.1* are the cases of the work that made the block ready for a
 change in metal alone, rows marked *Release 1.2* those of that metal
 change, rows marked *Release 1.3* those of the layout that took
-release 1.2's change into the RTL, and rows marked *Release 1.4* those of
-the gated SRAM clocks, each with the test or run that closes it.
+release 1.2's change into the RTL, rows marked *Release 1.4* those of
+the gated SRAM clocks, and rows marked *Release 1.5* those of the 1.2 GHz
+grade, each with the test or run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +389,87 @@ the gated SRAM clocks, each with the test or run that closes it.
      - The scan stage checks every chain from its input to its output port
        after stitching and after reordering, and stops, naming both flops
        and domains, at a hop between domains or a chain that misses its
-       output. The shift constraints' comment says so.
+       output. The shift constraints' comment says so. From release 1.5
+       the walk stops, naming the flop, after as many steps as there are
+       scan flops, so a chain wired back on itself ends it.
      - run 36 (32 chains checked at both points); the bad cases
-       ``scan_domain_hop`` and ``scan_domain_chain_cut`` fail in CI
+       ``scan_domain_hop``, ``scan_domain_chain_cut`` and (from release
+       1.5) ``scan_domain_loop`` fail in CI
+   * - *Release 1.5.* The decode loop advances the index-stream pointer and
+       the strip and delta state by the sum over all seven lanes' codes, and
+       must close in one clock at 833 ps, because a second stage halves the
+       decode rate. Release 1.4's layout timed at 833 ps missed it by
+       9.2 ps.
+     - high
+     - The loop stays one clock with its registers and window as they were.
+       The layout's timing repair at 833 ps closes it by its choice of
+       cells, and the worst-path report gives its worst path in every run.
+     - run 40: +81.3 ps at SS, ``u_decode.front_length[0]`` to
+       ``u_decode.window_keep[15]`` through the subtraction of the group's
+       end from the stream length; run 37: -9.2 ps on release 1.4's layout
+   * - *Release 1.5.* The farthest bank, bank 7, must keep the gather
+       latency of 6 clocks at 833 ps, or the spread over the banks grows.
+     - high
+     - No stage is added and no bank moves. The worst-path report lists
+       each bank's worst path into its data register and onward into the
+       crossbar.
+     - run 40: bank 7's read +509.0 ps and onward +182.5 ps at SS, the
+       crossbar's worst stage +71.7 ps; latency 6 for every bank, spread
+       0, in the ``gather_latency`` run on the RTL and the routed netlist
+   * - *Release 1.5.* The AXI crossing into the register block's counters
+       has one core period less the 57 ps of crossing uncertainty, and in
+       release 1.4 every AXI launch came 24 ps late because ``axi_clk``'s
+       tree was slower than ``clk``'s. A stage added there would break the
+       one-clock access interval of the interface.
+     - high
+     - No stage is added. The layout at 833 ps closes the crossing. The
+       clock stage aims ``axi_clk``'s delay chain 20 ps below ``clk``'s
+       latency, though in run 40 the chain took eight buffers as it would
+       have without the aim (README, open items). Assertions in the
+       register block check in every bench run that each write takes
+       effect at the next ``clk`` edge; the planted fault
+       ``register_write_late`` delays a clear by a clock.
+     - run 40: the crossing has +115.9 ps at SS; clock latency at SS
+       312.4 ps on ``clk`` and 320.3 ps on ``axi_clk`` (run 36: 314.5 and
+       338.9 ps); hold between the domains at FF +23.5 ps from ``clk`` into
+       ``axi_clk`` (run 36: +13.6 ps) and +56.6 ps from the request into
+       ``clk``; the fault fails the bench with ``did not take effect in the
+       clock after its access``
+   * - *Release 1.5.* Faster cells on the critical classes raise leakage
+       and could exceed the SLVT share of 28%.
+     - medium
+     - The repair chooses the cells; the floorplan check measures the SLVT
+       share and sign-off the leakage.
+     - run 40: SLVT 7.2% (run 36: 3.8%), leakage 2.67 mW (run 36:
+       2.63 mW)
+   * - *Release 1.5.* Budgets given as a share of the period would move
+       with it, while the neighbours' delays are absolute.
+     - medium
+     - The port delays of the specification stay absolute (L2 return
+       480 ps, L2 request 445 ps, descriptors 400 ps, triangle output
+       320 ps, AXI4-Lite 800 ps); the scan ports and resets take 30% of
+       their clock's period, 249.9 ps on ``clk`` and 499.8 ps on
+       ``axi_clk``.
+     - run 40: sign-off's sdc check against the locked limits, and setup
+       at SS of at least +13.6 ps on every port class
+   * - *Release 1.5.* The port registers must stand within 5% of the
+       shorter period of their clock's mean arrival, 41.7 ps at 833 ps
+       against 44.4 ps before. The clock stage's own bound of 34 ps was
+       crossed at FF (41.8 ps) by the output unit's registers behind their
+       gate in the first layout tries.
+     - medium
+     - The clock stage moves a gate whose port registers stand over 10 ps
+       off the mean onto an earlier tree net before trimming single
+       registers, and judges the bound at SS and FF.
+     - run 40: 14.6 ps at SS, 12.4 ps at TT and 11.7 ps at FF against
+       41.65 ps at sign-off; 16.8 ps at SS and 26.5 ps at FF against the
+       stage's 34 ps at the first tree; the gate move did not act
+   * - *Release 1.5.* A chip at 1.125 GHz should be able to take the same
+       layout.
+     - low
+     - Both clocks scale together and hold does not depend on the period,
+       so every setup path gains 55 ps at 888 ps (38.5 ps on the scan and
+       reset ports).
+     - run 41: sign-off's parasitics and slack checks at 888 ps on run
+       40's layout gave +68.6 ps of setup at SS, exactly 55.0 ps more, and
+       the same hold (+10.4 ps at FF); no other check ran at 888 ps

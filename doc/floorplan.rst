@@ -30,12 +30,12 @@ keeps the router's vias off the macro's own supply bars.
 The table gives each bank's lower left corner and orientation, the
 Manhattan distance from the middle of its pin edge to the inner corner, and
 its gather latency from the lane request to the output register. The
-corners are those of the final layouts of runs 17, 30 and 36. Releases 1.3
-and 1.4 place every macro exactly where release 1.1 placed it, and release
-1.1 kept the places of runs 7 to 11. The latencies were measured in run 36 by
-the bench's ``gather_latency`` run on the routed netlist (four-state
-simulation, cell models, no delays) and on the RTL in sign-off's bench
-check. Every bank is read by three one-triangle meshlets, and the bench
+corners are those of the final layouts of runs 17, 30, 36 and 40. Releases
+1.3 to 1.5 place every macro exactly where release 1.1 placed it, and release
+1.1 kept the places of runs 7 to 11. The latencies were measured in run
+40, at 833 ps, by the bench's ``gather_latency`` run on the routed netlist
+(four-state simulation, cell models, no delays) and on the RTL in
+sign-off's bench check. Every bank is read by three one-triangle meshlets, and the bench
 prints the worst bank's latency and the spread over the banks, 6 and 0
 clocks, so every bank takes 6 clocks.
 
@@ -129,7 +129,7 @@ clocks, so every bank takes 6 clocks.
      - 6
 
 The farthest bank, bank 7 in the lower right of the lower arm, is 140 um
-from the inner corner in runs 17, 30 and 36. Its read data passes the bank's own
+from the inner corner in runs 17, 30, 36 and 40. Its read data passes the bank's own
 data register (edge 3) and the first crossbar stage of its group (edge 4)
 before it crosses to the second stage at the corner (edge 5), so no single
 stage carries the whole distance. The gather latency is the same for every bank
@@ -139,8 +139,8 @@ slack of the stages.
 From release 1.4 each macro clock pin is driven through a clock gate and a
 clock buffer of its own. Both stand in the logic beside the driver of the
 clock tree net that feeds the gate, not at the macro, so that the long wire
-to the pin hangs on the buffer alone and stops with it. In run 36 the
-36 buffers lie 7 to 81 um from their pins.
+to the pin hangs on the buffer alone and stops with it. In run 40 the
+36 buffers lie 4 to 79 um from their pins.
 
 Pins
 ----
@@ -157,7 +157,7 @@ Every pin keeps 0.6 um clear of the supply straps on its own layer (M6 on
 the left and notch edges, M5 and M7 on the bottom edge), because a pin
 beside a strap can only be left along the strap.
 
-Releases 1.3 and 1.4 keep release 1.1's pins. The floorplan writes every pin from
+Releases 1.3 to 1.5 keep release 1.1's pins. The floorplan writes every pin from
 ``flow/pins.tsv``, which was written from release 1.2's final layout of run
 23, and stops on any pin that differs from it (the integration notes,
 section *Pins*).
@@ -195,7 +195,7 @@ The kit's libraries hold no multiplexer cell, so the AO22 and an inverter
 make one. The mix follows the cells that synthesis uses most (NAND2x1,
 NOR2x1 and INVx2 at RVT), and two flops per cluster allow a small state
 machine or a pipeline stage. A cluster takes 2.0 um2, and the 61 clusters
-take 122 um2, 1.1% of the 10,888 um2 of cells that sign-off read in run 36.
+take 122 um2, 1.1% of the 10,868 um2 of cells that sign-off read in run 40.
 
 The spare flops are clocked by ``clk``, join the clock tree like every
 other register and are stitched into the scan chains, with their data
@@ -210,18 +210,18 @@ by name. No spare is on the core clock's gated branches, so none depends on
 a unit's clock enable.
 
 ``eco/used_spares.txt`` lists the spares that a metal change has used.
-Releases 1.3 and 1.4 are laid out again and use none, so the list is empty
+Releases 1.3 to 1.5 are laid out again and use none, so the list is empty
 and all 854 spares are free. Release 1.2 used 13 spares in clusters 8, 9 and 20,
 beside the register block: three OAI21 for the single-bit counters'
 restarts, two AO22 and two AOI21 for ``TRIANGLES`` bits 0 to 3, five
 inverters and a NOR2. Those were its own metal change on release 1.1's
-layout, and releases 1.3 and 1.4 hold the same change in their RTL. ``make
+layout, and releases 1.3 to 1.5 hold the same change in their RTL. ``make
 check-floorplan`` counts the spares by type, checks every cluster for the
 full mix, and checks that every spare not in the list is fixed in its
 cluster, tied to its cluster's tie cell, unread (a flop read only by the
 scan chain), and, for a flop, clocked and on the scan enable. It also
 reports the functional register farthest from a cluster's centre, and fails
-if that is more than 25 um (19.3 um in run 36). ``make spares``
+if that is more than 25 um (19.8 um in run 40). ``make spares``
 lists the spares by type and arm, and ``make spare-nearest SPARE_TYPE=nand2
 SPARE_AT="120 40"`` (or ``SPARE_NEAR=instance``) gives the nearest free
 spares of a type.
@@ -237,4 +237,4 @@ the tie-high cell on the left, at the free place nearest the logic that
 reads the bit. To change the release number, move the bit's connection
 from one cell of its pair to the other, a change of one short wire in metal.
 ``make check-floorplan`` checks the pairs and prints the byte that they
-give (0x05 in run 36), and ``make spares`` lists them.
+give (0x06 in run 40), and ``make spares`` lists them.

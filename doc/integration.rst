@@ -5,12 +5,12 @@ The decoder is one flat hard block, ``meshlet_decoder``, shaped as an L
 whose notch holds primitive setup. This note gives what the chip level must
 provide and what it can rely on. Ports, registers and cycle counts are in
 the interface document (*Meshlet index decoder interface*). Figures come
-from run 36, the release run of release 1.4, whose final layout the
-hand-off views are built from, or from run 17, the release run of release
-1.1, where the text says so. Release 1.4 gates every SRAM port's clock by
-its access, with ``ID`` at 0x4D494405, and is laid out anew. It keeps
-release 1.1's pins, pin order and outline and release 1.3's function at the
-ports, while its cells, clock trees and wires are placed anew.
+from run 40, the release run of release 1.5, whose final layout the
+hand-off views are built from, or from an earlier run where the text says
+so. Release 1.5 is the 1.2 GHz grade of release 1.4's design, with
+``ID`` at 0x4D494406, laid out anew at 833 ps. It keeps release 1.1's
+pins, pin order and outline and release 1.4's function at the ports, while
+its cells, clock trees and wires are placed anew.
 
 Outline and notch
 -----------------
@@ -116,10 +116,10 @@ block's grid, which the chip's grid continues.
 The order of the pins along each edge, with each pin's layer and offset, is
 in the pin order document (*Meshlet index decoder pin order*). That list is
 generated from the final layout by ``make pin-order PIN_ORDER_RUN=N``, and
-the committed one comes from run 36 and equals run 17's but for the run
+the committed one comes from run 40 and equals run 17's but for the run
 that it names. In release 1.1, 842 of the 1,571 pins
 stand elsewhere than in release 1.0 (by up to 66.8 um), and releases 1.2
-to 1.4 keep release 1.1's pins where they are.
+to 1.5 keep release 1.1's pins where they are.
 
 From release 1.3 no pin is left to the pin placer. The floorplan writes
 every one of the 1,571 signal pins from ``flow/pins.tsv``, a list that ``make
@@ -141,14 +141,17 @@ floorplan check's ``pin-list`` item stands in for it.
 Clocks and resets
 -----------------
 
-Drive ``clk`` at 1.125 GHz and ``axi_clk`` at half that from the same root,
-so that every ``axi_clk`` rise coincides with a ``clk`` rise. The two pins
-may differ by at most 30 ps. The block's own constraints add that skew to
-every path between the domains, so the chip's clock trees must hold it. The
-block delays the shorter tree at its root toward the other's insertion
-delay. At the slow corner in run 36, sign-off read a clock latency of
-314.5 ps on ``clk`` and 338.9 ps on ``axi_clk``. The crossing paths are
-timed with these latencies, on top of the 30 ps allowed between the pins.
+Drive ``clk`` at 1.2 GHz, or at 1.125 GHz for the slower grade, and
+``axi_clk`` at half that from the same root, so that every ``axi_clk``
+rise coincides with a ``clk`` rise. The two pins may differ by at most
+30 ps. The block's own constraints add that skew to every path between the
+domains, so the chip's clock trees must hold it. The block delays the
+shorter tree at its root by a chain of buffers toward the other's
+insertion delay. At the slow corner in run 40, sign-off read a clock
+latency of 312.4 ps on ``clk`` and 320.3 ps on ``axi_clk`` (314.5 and
+338.9 ps in release 1.4).
+The crossing paths are timed with these latencies, on top of the 30 ps
+allowed between the pins.
 
 Each reset is synchronized inside the block, and either may be asserted
 alone at any time. Hold each low for at least four clocks of its domain.
@@ -189,12 +192,15 @@ Ports                        Delay    Clock
 ``desc_*``                   400 ps   ``clk``
 ``tri_*``                    320 ps   ``clk``
 ``s_axi_*``                  800 ps   ``axi_clk``
-``scan_*``, ``rst_n``        266.4 ps ``clk``
-``axi_rst_n``                532.8 ps ``axi_clk``
+``scan_*``, ``rst_n``        249.9 ps ``clk``
+``axi_rst_n``                499.8 ps ``axi_clk``
 ============================ ======== ===========
 
-Every input and output meets a register inside the block, so the budgets
-hold at any frequency up to the target.
+The first five are the neighbours' own times and do not change with the
+grade. The last two are 30% of their clock's period and scale with it
+(266.4 ps and 532.8 ps in the 1.125 GHz grade). Every input and output
+meets a register inside the block, so the budgets hold at any frequency up
+to the target.
 
 Two constraint files come with the netlist, one for each mode, for flat
 timing of the chip with the block's own netlist and parasitics:
@@ -208,7 +214,7 @@ the built trees, and both contain the clocks, uncertainties, derates,
 drivers, loads, the budgets above, the reset exceptions and the handshake's
 hold exception (below). Their port delays refer to a register clock pin
 inside the block (``-reference_pin``), so they serve with the full netlist
-only. In release 1.4 that pin is ``u_gather.u_banks.g_bank[14].word[0]``
+only. In release 1.5 that pin is ``u_fetch.g_slot[5].connectivity_base[0]``
 for ``clk`` and ``u_axi.read_address[0]`` for ``axi_clk``, the registers
 whose clock arrival is nearest their clock's mean.
 
@@ -220,7 +226,7 @@ only while the request is high and the acknowledge low, so no core register
 takes these values at the ``clk`` edge that rises with that ``axi_clk``
 edge. Both modes therefore drop the hold check from these registers into
 the registers on ``clk`` (``set_false_path -hold``), which covers 394
-endpoints in run 36. The output ports keep their hold checks.
+endpoints in run 40. The output ports keep their hold checks.
 Setup into ``clk`` stays a single-cycle check with the 57 ps uncertainty
 between the domains. The specification gives the rule (section *Register
 crossing*), and an assertion in the AXI slave checks its premise in every
@@ -245,28 +251,30 @@ Margins to watch
 ----------------
 
 The port budgets count from the mean clock arrival at the block's
-registers. At SS in run 36, the port register whose clock arrives furthest
-from that mean on ``clk`` (``u_fetch.g_slot[7].meshlet_tag[2]``) is 19.2 ps
-from it, against the 44.4 ps that sign-off allows. It reads 16.7 ps at TT
-and 14.9 ps at FF, and the port registers on ``axi_clk`` stay within 1.1 ps.
+registers. At SS in run 40, the port register whose clock arrives furthest
+from that mean on ``clk`` (``u_output.output_pos_data[296]``) is 14.6 ps
+from it, against the 41.65 ps (5% of 833 ps) that sign-off allows. It
+reads 12.4 ps at TT and 11.7 ps at FF, and the port registers on
+``axi_clk`` stay within 1.5 ps.
 
-Hold at the fast corner is the thin margin, and it will move with the next
-layout. Sign-off read in run 36, on release 1.4:
+Setup at SS and hold at the fast corner are the thin margins, and they will
+move with the next layout. Sign-off read in run 40, on release 1.5 at
+833 ps:
 
 ==================== ======== ==============================================================================
 Check                Margin   Worst place
 ==================== ======== ==============================================================================
-setup at SS          +45.3 ps ``u_axi.write_strobe[0]`` to ``u_registers.triangles[15]``, from the AXI side
-                              into the register block's counters; the decode loop has +45.8 ps
-hold at SS           +20.8 ps ``scan_in[22]`` to ``u_gather.u_crossbar.g_group[1].selected[410]/SI``, in both
-                              modes
-hold at FF           +13.6 ps ``u_registers.register_read_data[26]`` to ``u_axi.read_data[26]``, in both modes
-static drop, VDD     0.91%    near (124.0, 66.7) um, 6.4 mV, against the limit of 3%
-static drop, VSS     0.93%    near (2.9, 78.8) um, 6.5 mV, against the limit of 3%
+setup at SS          +13.6 ps ``l2_rsp_valid`` to the fill unit's line clock gate enable; the decode loop has
+                              +81.3 ps and the AXI crossing into the register block +115.9 ps
+hold at SS           +12.0 ps ``scan_in[19]`` to ``u_issue.g_entry[1].entry[151]/SI``, in both modes
+hold at FF           +10.4 ps ``l2_rsp_data[321]`` to ``u_fill.line_data[321]``, in both modes
+static drop, VDD     0.98%    near (160.1, 155.3) um, 6.9 mV, against the limit of 3%
+static drop, VSS     1.00%    near (110.3, 51.8) um, 7.0 mV, against the limit of 3%
 ==================== ======== ==============================================================================
 
-Release 1.3 read +32.1 ps of setup at SS and +15.6 ps of hold at FF in run
-30, and release 1.2 +17.2 ps and +12.8 ps in run 23.
+At 888 ps the same layout reads +68.6 ps of setup at SS and the same hold
+(run 41). Release 1.4 read +45.3 ps of setup at SS and +13.6 ps of hold at
+FF at 888 ps in run 36, and release 1.3 +32.1 ps and +15.6 ps in run 30.
 
 Power
 -----
@@ -283,15 +291,16 @@ for this bump pattern, and sparser bumps give more.
 
 The macros are taken at 2.5 mW per connectivity macro and 1.5 mW per
 position bank. Sign-off adds those figures to the macros' own Liberty
-power, 62.4 mW of the block's 96.0 mW at the workload in run 36, of which
-the clock tree takes 5.7 mW. It read a static drop of 0.91% on VDD
-(6.4 mV) and 0.93% on VSS (6.5 mV) in run 36, against the limit of 3%.
-Release 1.3 drew 180.8 mW, 146.4 mW of it in the macros, and dropped 2.04%
-and 1.94%. The difference is the SRAM clock gates (section *Clocks and
-resets*): the macros' Liberty charges 1.345 pJ on every edge of a clock
-pin, and a gated pin now switches only in the clocks in which its port is
-accessed. Plan the chip's grid for the workload figure, and for up to the
-ungated figure where the block is accessed in every clock. That drop is the block's alone, from its M9 feed points down. The drop of
+power, 64.1 mW of the block's 99.7 mW at the workload in run 40, at
+833 ps, of which the clock tree takes 5.9 mW. It read a static drop of
+0.98% on VDD (6.9 mV) and 1.00% on VSS (7.0 mV) in run 40, against the
+limit of 3%. Release 1.4 drew 96.0 mW at 888 ps and dropped 0.91% and
+0.93%, and release 1.3, with ungated SRAM clocks, 180.8 mW. The difference
+is the SRAM clock gates (section *Clocks and resets*): the macros' Liberty
+charges 1.345 pJ on every edge of a clock pin, and a gated pin switches
+only in the clocks in which its port is accessed. Plan the chip's grid for
+the workload figure, and for up to the ungated figure where the block is
+accessed in every clock. That drop is the block's alone, from its M9 feed points down. The drop of
 the chip's grid above M9, from the supply to those points, adds to it.
 
 Hand-off views
@@ -318,6 +327,11 @@ File                                Contents
                                     for the chip's LVS
 ``check_views.log``                 the views check's report
 =================================== ===============================================
+
+Release 1.5's timing models and constraint files are written at 833 ps.
+The models' setup and clock-to-output arcs do not depend on the period, so
+a chip that runs the block at 1.125 GHz takes the same views and sets its
+own clocks at 888 ps and 1.776 ns.
 
 Each timing model is written in a session of its own, from extracted
 parasitics and from the functional constraints without their driving
@@ -394,9 +408,9 @@ clock-to-output       40     -0.13 to +7.83
 The largest difference, 7.83 ps, is on ``scan_out[17]``. In run 8, timed
 without the drivers as the models were written, the same arcs agreed within
 1.4 ps, except the setup of ``s_axi_araddr[0]``, which read 5.7 ps more in
-the model either way. On release 1.4's views in run 36 the check passed 9
-of 9 items, and the largest difference was 9.57 ps, on
-``tri_meshlet[13]``, against the 15 ps allowed.
+the model either way. On release 1.5's views in run 40 the check passed 9
+of 9 items, and the largest difference was 5.99 ps, on ``tri_valid``,
+against the 15 ps allowed.
 
 ``make check-views-cases`` runs the check on three bad copies, one with a
 pin of the abstract moved off the notch edge, one with a hole in the M3
@@ -408,28 +422,28 @@ Metal-only changes
 
 Release 1.1 readied the block for releases that change its function in the
 metal and via layers alone, and release 1.2 was the first, a change of
-release 1.1's layout. Releases 1.3 and 1.4 are laid out again from RTL
-that holds release 1.2's change, and release 1.4 uses no spare, so it is
+release 1.1's layout. Releases 1.3 to 1.5 are laid out again from RTL
+that holds release 1.2's change, and release 1.5 uses no spare, so it is
 the base of the next metal change. That change is judged against release
-1.4's final database,
+1.5's final database,
 which ``make final`` rebuilds from the committed RTL, constraints and flow
 at the default of 8 layout threads (``LAYOUT_THREADS``). The layout repeats
 exactly at a fixed thread count.
 
-Release 1.4 against release 1.3
+Release 1.5 against release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.4 against release 1.3
+     - Release 1.5 against release 1.4
    * - GDS
-     - take again: the block is laid out again
+     - take again: the block is laid out again at 833 ps
    * - netlists, with and without supplies
-     - take again: new synthesis and layout, with the SRAM clock gates
+     - take again: new synthesis and layout
    * - timing models, three corners
-     - take again: new layout
+     - take again: new layout, written at 833 ps
    * - parasitics, three corners
      - take again: new layout
    * - LEF abstract
@@ -437,19 +451,18 @@ Release 1.4 against release 1.3
        equal in name, direction, layer and shape, and so are the header
        (class, size, origin and site) and the obstructions on M1, M2, M3,
        M8 and M9. On M4 to M7 the covers differ only in small pieces next to
-       the pin windows, where the block's own wires reach its pins, and the
-       covered area is equal within 0.1 um2 on each layer. The implant
-       (threshold-voltage) obstructions follow the new placement of the
-       cells.
+       the pin windows, where the block's own wires reach its pins, by at
+       most 0.9 um2 on a layer. The implant (threshold-voltage)
+       obstructions follow the new placement of the cells.
    * - pin order
      - stays: release 1.1's
    * - constraints of both modes
-     - take again: new reference pins for the port budgets (section
-       *Constraints*)
+     - take again: the 833 ps clocks and new reference pins for the port
+       budgets (section *Constraints*)
 
 Take every view again. Your wires to the pins stand, since every pin is
-where release 1.3 had it. The figures compare release 1.4's views from run
-36 with release 1.3's from run 30, both written by ``make views``.
+where release 1.4 had it. The figures compare release 1.5's views from run
+40 with release 1.4's from run 36, both written by ``make views``.
 
 Making a metal change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -459,26 +472,26 @@ are at commit aaeffb9 only: the patch ``eco/release_1_2.patch``, the change
 stage (``eco/change.tcl``, ``eco/change_points.tcl``,
 ``eco/change_timing.tcl``, ``eco/settings.tcl``), the base digest
 ``eco/base.sha256``, the configuration ``signoff/meshlet_decoder_1_2.toml``
-and the make rules that run them. A metal change on release 1.4 takes them
+and the make rules that run them. A metal change on release 1.5 takes them
 as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - On release 1.4
+     - On release 1.5
    * - patch
-     - redo, against release 1.4's RTL and the locked bench's identifier
+     - redo, against release 1.5's RTL and the locked bench's identifier
    * - base digest
-     - redo, of release 1.4's final DEF and netlist
+     - redo, of release 1.5's final DEF and netlist
    * - point finding (``eco/change_points.tcl``)
      - redo. It traces release 1.1's gate shapes (an AO32 fed by two OA211
-       enables, and an OA21 enable for ``TRIANGLES``). Release 1.4's
+       enables, and an OA21 enable for ``TRIANGLES``). Release 1.5's
        synthesis gives other shapes, and the stage stops rather than guess.
    * - the change (``eco/change.tcl``)
      - redo, since its edits are release 1.2's
    * - configuration
-     - redo, with its ``[frozen]`` table against release 1.4's final DEF
+     - redo, with its ``[frozen]`` table against release 1.5's final DEF
    * - timing of the points (``eco/change_timing.tcl``)
      - carries over
    * - the stage's structure
@@ -490,19 +503,19 @@ as follows:
 The steps, in order:
 
 1. Leave ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and ``flow/`` as
-   they are, so that ``make final`` still rebuilds release 1.4.
+   they are, so that ``make final`` still rebuilds release 1.5.
 2. Bring the change stage, the configuration and their make rules back
    from commit aaeffb9.
 3. Write the RTL and bench change as a patch in ``eco/``, against release
-   1.4's RTL and the locked bench, with ``REVISION`` and ``ID_VALUE`` set
+   1.5's RTL and the locked bench, with ``REVISION`` and ``ID_VALUE`` set
    to the new number. ``make eco-source`` applies it to a copy of the
    sources, whose design file names the copy's files, and ``make
    eco-synth`` synthesizes the patched RTL, the golden source of the
    equivalence checks.
-4. Once sign-off has passed on the rebuilt release 1.4, write the digest of
+4. Once sign-off has passed on the rebuilt release 1.5, write the digest of
    its final DEF and netlist into ``eco/base.sha256`` (``make
    base-digest``).
-5. Rewrite the point finding for release 1.4's gates and the edits for your
+5. Rewrite the point finding for release 1.5's gates and the edits for your
    change. The stage finds registers by instance name and nets by tracing
    from named registers, picks spares with the spare finder
    (``scripts/spare_cells.tcl``), clears ``dont_touch`` on what it rewires
@@ -518,7 +531,7 @@ The steps, in order:
 7. Sign the change off with its own configuration, which includes the same
    locked limits, names the patched copy's design and synthesis netlist and
    the change's layout, and has a ``[frozen]`` table that starts from
-   release 1.4's final DEF::
+   release 1.5's final DEF::
 
       [frozen]
       start = "build/meshlet_decoder/final/meshlet_decoder.def"
@@ -542,9 +555,9 @@ an OAI21, an AO22, an XOR2, a BUFx8 and two SDFHx1 flops, all RVT, with a
 tie-low cell that holds their logic inputs low. The *Floorplan note*
 (section *Spare cells*) gives the reasons for the mix. The spares are named
 ``spare_cNN_type_n`` (for example ``spare_c20_nand2_0``), and each
-cluster's tie net is ``spare_cNN_tie``. In run 36 all 854 spares are free,
+cluster's tie net is ``spare_cNN_tie``. In run 40 all 854 spares are free,
 and the functional register farthest from a cluster's centre lies
-19.3 um from it, against the limit of 25 um.
+19.8 um from it, against the limit of 25 um.
 
 To find a free spare, run ``make spares``, which lists the free spares of
 each type in each arm, each cluster's centre with its free count, and the
@@ -554,7 +567,7 @@ gives up to three free spares of a type nearest a point in um, and
 instance. Both read the final DEF unless you name another with
 ``SPARES_DEF``.
 
-``eco/used_spares.txt`` lists no spare in release 1.4. Add each spare that
+``eco/used_spares.txt`` lists no spare in release 1.5. Add each spare that
 you use to it, one instance name a line. ``make check-floorplan
 CHECK_DEF=path/to/layout.def`` then checks the rest: each free spare still
 fixed in its cluster, its inputs on the tie net, and its output read by
@@ -584,8 +597,8 @@ wire in metal, and give the first cell the other's unread net, since
 sign-off's frozen check counts a cell left with no connection as removed.
 ``ID`` then reads the new number. Release 1.2 moved bit 0 from its tie-low
 cell to its tie-high cell for 0x03. Release 1.3 took 0x04 from its RTL
-and release 1.4 takes 0x05, and the floorplan check reads that byte from
-the ties in run 36. ``make
+release 1.4 took 0x05 and release 1.5 takes 0x06, which the floorplan
+check reads from the ties in run 40. ``make
 check-floorplan`` prints the byte that the ties give, and ``make spares``
 names the driving cell of each bit.
 
@@ -602,10 +615,12 @@ target set from the flow's correlation with sign-off in run 24 so that
 sign-off reads at least 8 ps of hold at FF and SS. A trim stage after
 routing then takes out hold cells on paths with less than 80 ps of setup
 slack at SS, but only where every hold path through them keeps its group's
-target. In run 36 the least hold that sign-off read was +13.6 ps at FF,
-in the functional and shift modes alike (+20.8 ps at SS). Release 1.1 read
-+12.6 ps at FF in run 17, release 1.2 +12.8 ps in run 23 and release 1.3
-+15.6 ps in run 30. Your change starts from that margin, so time it at FF
+target, 17.2 ps on input ports. In run 40 the trim's attempt was taken back
+whole, and the least hold that sign-off read was +10.4 ps at FF, on an
+input of the fill unit's line register, in the functional and shift modes
+alike (+12.0 ps at SS). Release 1.1 read +12.6 ps at FF in run 17, release
+1.2 +12.8 ps in run 23, release 1.3 +15.6 ps in run 30 and release 1.4
++13.6 ps in run 36. Your change starts from that margin, so time it at FF
 and SS in both modes, as the change stage does at its points. The final
 stage also reports scan shift hold on extracted wires
 (``build/meshlet_decoder/final/shift_hold.rpt``), because the layout flow

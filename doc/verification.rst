@@ -15,7 +15,8 @@ equal to those of the specification, and the bench's list of open items
 Runs
 ----
 
-The bench has twelve runs, named by their plusargs. In run 36 all twelve
+The bench has twelve runs, named by their plusargs. In run 40, at 833 ps,
+all twelve
 passed on the RTL in the sign-off command's bench check (16 of 16 items),
 and on the synthesized and routed netlists in its gate-level check (24 of
 24 items), each from three random start states and from all ones.
@@ -87,8 +88,8 @@ On release 1.1's RTL the test fails, as it must. In release 1.2's work
 
     BENCH FAIL: MESHLETS reads 0x00000001 after a clear in a counting clock, expected 0x00000002 (write taken at cycle 148, read at 156)
 
-On release 1.4's RTL all twelve runs pass, the ``registers`` run with this
-test among them (run 36).
+On release 1.5's RTL all twelve runs pass, the ``registers`` run with this
+test among them (run 40).
 
 Request registers
 ~~~~~~~~~~~~~~~~~
@@ -112,8 +113,9 @@ value at the next ``clk`` edge, a counter restarting at that clock's
 count. A stage added on the access path fails them with ``register write
 to TRIANGLES did not take effect in the clock after its access`` (or the
 register's own name). The planted fault ``register_write_late`` delays the
-``TRIANGLES`` clear by a clock and fails the ``registers`` run so, in the
-simulator and in sign-off's faults check.
+``TRIANGLES`` clear by a clock. It failed the ``registers`` run so in the
+simulator, and the ``axi_reset`` run, the first to fail, in sign-off's
+faults check in run 40.
 
 Gated macro clocks
 ~~~~~~~~~~~~~~~~~~
@@ -144,9 +146,9 @@ Figures
 Figure                          Value        Run
 =============================== ============ ==============================
 triangles per lane per clock    0.968        ``workload``, RTL and routed
-                                             netlist of run 36
+                                             netlist of run 40
 gather latency, worst bank      6 clocks     ``gather_latency``, RTL and
-                                             routed netlist of run 36
+                                             routed netlist of run 40
 gather latency spread           0 clocks     same
 =============================== ============ ==============================
 
@@ -158,7 +160,8 @@ and 100% of branches (254 of 254) over the twelve runs in run 17, against
 its floor of 90% for each. It does not count three points in constant
 functions or in code that constants switch off. It read 100% of lines and
 of branches again on release 1.2's sources in run 23, on release 1.3's RTL
-in run 30 and on release 1.4's in run 36 (943 and 254 points). ``make ci`` runs this
+in run 30, on release 1.4's in run 36 and on release 1.5's in run 40 (943
+and 254 points). ``make ci`` runs this
 check with the bench and mutant checks, and it passed in runs 7 and 8.
 
 In run 17 the sign-off command's mutant check caught 29 of the 30 mutants
@@ -168,8 +171,10 @@ sources in run 23 and on release 1.3's RTL in run 30. The same three as in
 run 11 survived in runs 17 and 30. On release 1.4's RTL in run 36 it
 caught 28 of 30 and 19 of 20: the new wrappers changed the draw, the
 prefetch term below was not drawn, and a clock gate held open (below)
-joined the other two survivors. Each survivor
-was examined:
+joined the other two survivors. On release 1.5's RTL in run 40 it caught
+29 of 30 and 19 of 20 with the extra bench in all twelve runs, and 28 of
+30 and 19 of 20 with the locked bench alone, which is what binds at a
+release. Each survivor was examined:
 
 - The AXI slave's wait for the core's acknowledge to fall (``settle_q``)
   stuck at 0. With ``axi_clk`` at half of ``clk`` and in phase, the
@@ -231,8 +236,9 @@ Identifier
 ----------
 
 The bench expects ``ID`` to read ``ID_VALUE`` and compares each read of it
-in full. ``ID_VALUE`` is 0x4D494405 in release 1.4 (0x4D494404 in release
-1.3, 0x4D494403 in release 1.2 and 0x4D494402 in release 1.1). Every run ends by reading all the
+in full. ``ID_VALUE`` is 0x4D494406 in release 1.5 (0x4D494405 in release
+1.4, 0x4D494404 in release 1.3, 0x4D494403 in release 1.2 and 0x4D494402
+in release 1.1). Every run ends by reading all the
 registers, ``ID`` among them. The ``registers`` run also reads it at reset,
 after a write that it must ignore and among the 64 chained accesses, and
 checks that it keeps its value through the writes to its unmapped
@@ -264,26 +270,27 @@ Check               Result
                     metal pulled back from the notch edges, keep-outs, pin
                     sides, the pin list, macro orientation, routing layers,
                     chains, spare cells, revision ties and the SLVT share.
-                    13 of 13 passed in run 36. Each of fourteen bad layouts
+                    13 of 13 passed in run 40. Each of fourteen bad layouts
                     fails it
 ``bench-netlist``   ``gather_latency`` (6 for every bank, spread 0),
                     ``workload`` (0.968) and ``registers`` on the routed
                     netlist, the runs that ``NETLIST_BENCH_RUNS`` names. All
-                    three passed in run 36, with these figures
-``reset-x`` netlist the same reset check on the routed netlist of run 36
+                    three passed in run 40, at 833 ps, with these figures
+``reset-x`` netlist the same reset check on the routed netlist of run 40
 =================== ===========================================================
 
 Release 1.2's own checks of its change (``make change-own-checks``, with
 ``make counter-clear-1-1``) ran on release 1.2's changed layout and passed
 in runs 22 and 23. Their rules are at commit aaeffb9, since the repository
-now builds release 1.4 alone.
+now builds release 1.5 alone.
 
 ``make signoff`` runs all of them after the sign-off command, and every one
-passed in run 36, as in runs 9, 11, 17, 27 and 30 (run 10 stopped before its
+passed in run 40, as in runs 9, 11, 17, 27, 30 and 36 (run 10 stopped before its
 own checks ran). Runs 9 and 11 predate release 1.1, so they had no spare or
 revision items and no ``registers`` run on the netlist. ``make signoff`` then
-reports the ten worst setup paths at SS and each macro clock gate's enable
-slack (``make worst-paths``), whose three bad inputs each fail it.
+reports the ten worst setup paths at SS, each position bank's worst paths
+and each macro clock gate's enable slack (``make worst-paths``), whose three
+bad inputs each fail it.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -338,7 +345,7 @@ The ``revision`` item checks that each of the eight bits has one tie-high
 and one tie-low cell, fixed and abutting in one row, and that exactly one
 of them drives loads. It prints the byte that they give (0x02 in release
 1.1, 0x03 on release 1.2's changed layout, 0x04 in release 1.3 in run 30,
-0x05 in release 1.4 in run 36).
+0x05 in release 1.4 in run 36, 0x06 in release 1.5 in run 40).
 
 The ``pin-list`` item compares every signal pin of the layout with
 ``flow/pins.tsv``, the list that the floorplan writes the pins from, by

@@ -5,13 +5,13 @@ triangles for one geometry engine of a GPU. It takes 128-bit meshlet
 descriptors, fetches each meshlet's code stream, byte stream and quantized
 positions from the L2 as 64-byte lines, decodes seven triangles per clock
 and sends them, with the positions of their new vertices, to primitive setup
-over a credit-based link. It is built in ASAP7 at 1.125 GHz as one flat
-block of 51,803 cells at synthesis and 20 SRAM macros in an L-shaped
+over a credit-based link. It is built in ASAP7 at 1.2 GHz as one flat
+block of 51,633 cells at synthesis and 20 SRAM macros in an L-shaped
 outline whose notch belongs to primitive setup.
 
-![Floorplan of release 1.4, run 36](doc/images/layout.png)
+![Floorplan of release 1.5, run 40](doc/images/layout.png)
 
-The picture is the floorplan of release 1.4's final layout in run 36: the
+The picture is the floorplan of release 1.5's final layout in run 40: the
 four connectivity buffers (CONN 0 to 3), the sixteen position banks (0 to
 15), the 61 spare clusters and the placed cells as a grey density. No spare
 is used. `make readme-picture` draws it with `scripts/layout_picture.py`
@@ -26,73 +26,76 @@ from the final DEF and `eco/used_spares.txt`.
 | 1.2 | aaeffb9 | 23 | release 1.1 rebuilt: SIGNOFF PASS (29 checks, its record rows unchanged); the metal change: SIGNOFF PASS (29 checks), and SIGNOFF PASS under the release bars (30 checks, record 19 of 19) |
 | 1.3 | 8b6dae2 | 30 | SIGNOFF PASS (29 checks, with the setup and hold goals), and SIGNOFF PASS under the release bars (30 checks, record 19 of 19) |
 | 1.4 | 1e9eccd | 36 | SIGNOFF PASS (29 checks, with the power, setup and hold goals), and SIGNOFF PASS under the release bars (30 checks, record 19 of 19) |
+| 1.5 | 10a9358 | 40 | 1.2 GHz grade: SIGNOFF PASS (29 checks, with the period, setup, hold and power goals), and SIGNOFF PASS under the release bars (30 checks, record 19 of 19) |
 
 A release is named by its commit. The repository holds no tags. Commit
 aaeffb9 builds release 1.2, with its patch, change stage and sign-off
-configuration; the main line builds release 1.4 alone. The rest of this
-README describes release 1.4.
+configuration; the main line builds release 1.5 alone, and commit 1e9eccd
+builds release 1.4. The rest of this README describes release 1.5.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 gates every SRAM port's clock by its access, to recover the
-power that the macros' clocks took. The macros' Liberty charges the same
-energy on every clock edge whatever the enable, and at the workload a bank
-port is accessed in 22.6% of the clocks and a connectivity macro in 28.1%.
-The block's power at the workload falls from 180.8 mW to 96.0 mW. `ID`
-reads 0x4D494405. The chip keeps release 1.1's abstract: every pin, the
-pin order and the outline are release 1.1's, and no port, register or
-cycle count changes.
+Release 1.5 is the 1.2 GHz speed grade of release 1.4's design. The core
+clock runs at 833 ps and the AXI4-Lite clock at 1.666 ns, divided by two
+from the same root, with scan shift at 10 ns as before, so that a chip
+whose L2 returns a line per clock at 1.2 GHz (76.8 GB/s per engine) takes
+the block as it is. `ID` reads 0x4D494406. Every pin, the pin order, the
+outline and the abstract's pins and header are release 1.4's, and no port,
+register or cycle count changes. The same layout serves a chip at
+1.125 GHz (specification, section *Clocks and budgets*).
 
 - The bench (`tb/`) and the reference model (`model/`) are the
   specification's locked copies. Open items stand in `tb/pending`, which
   is empty.
-- Each SRAM wrapper clocks its macro through a clock gate for each port: a
-  position bank's read clock by its read enable, its write clock by its
-  write enable, a connectivity macro's clock by its enable. Every gate is
-  open while the core reset is asserted and while `scan_en` is 1. The
-  macros' own enable pins are driven as before. An assertion in each
-  wrapper checks in every bench run that a gated clock pulses exactly when
-  its port is accessed, the domain is in reset or the test enable is set.
-- The clock stage hangs each gate, with a clock buffer of its own after it
-  for the wire to the pin, beside the driver of the tree net that clocks
-  the macro 40 ps ahead of the registers that feed it. It counts the gate
-  in the stage delay and may put up to four delay buffers ahead of a gate
-  fed from an early tree net.
-- The repair on extracted wires aims at +30 ps of setup, the goal and
-  2 ps, since the flow reads input port paths only 1.5 ps below sign-off
-  (run 35).
-- The scan stage stops, naming both flops, on a chain that hops between the
-  clock domains, which keeps the handshake's hold exception safe in shift
-  mode.
-- The sign-off configuration holds power to at most 140 mW at the
-  workload, setup at SS to +28.2 ps in both modes and hold to 8 ps.
+- The period is set in the functional constraints and in `design.json`,
+  which the synthesis, the layout's timing, the hand-off SDC and the
+  netlist bench runs all read. The specification's port delays stay
+  absolute, and the scan and reset budgets, 30% of the period, follow it.
+- The sign-off configuration holds the period to at most 833 ps,
+  functional setup at SS to at least 0, shift-mode setup to +28.2 ps, hold
+  to 8 ps and power to 140 mW.
+- Release 1.4's layout timed at 833 ps missed by 9.7 ps on 22 endpoints
+  (run 37). Laid out again at 833 ps, every class of path meets it, the
+  decode loop in one clock with +81.3 ps. No RTL change was needed for
+  timing.
+- The clock stage moves a clock gate whose port registers stand far from
+  the mean onto an earlier tree net, and aims `axi_clk`'s delay chain
+  20 ps below `clk`'s latency. The hold-cell trim keeps 17.2 ps on input
+  ports, which the flow reads 7.2 ps above sign-off at FF (run 38).
+- Assertions in the register block check that every register write takes
+  effect at the next `clk` edge, and a planted fault that delays a clear
+  by a clock fails the bench.
+- The extra bench's macro gate check runs in all twelve bench runs, and the
+  scan stage's chain walk stops on a chain that loops back on itself.
 
-Run 36 built it from a clean checkout of commit 1e9eccd in an empty build
+Run 40 built it from a clean checkout of commit 10a9358 in an empty build
 folder. `make signoff SIGNOFF_FLAGS=--record` laid the block out, gave
-SIGNOFF PASS with 29 checks, the power, setup and hold goals among them,
-and ran the own checks, all of which passed. `make views` wrote the
+SIGNOFF PASS with 29 checks, the period, setup, hold and power goals among
+them, and ran the own checks, all of which passed. `make views` wrote the
 hand-off views and their check passed. The sign-off command then ran again
 on the same build with `--release`, the release bars under which nothing
 may be open, and gave SIGNOFF PASS with 30 checks, its figures compared
 with the record (19 of 19). `runs/signoff.csv` is that run's
 record, and the figures in this README come from it. The run took
-75 minutes, 46 of them for `make signoff`. Commit 5ec949f, made
-during the run, adds an extra bench for the mutant check and changes no
-file that the layout reads. Nothing is listed in `tb/pending`.
+73 minutes, 46 of them for `make signoff`. Run 41 timed the same
+layout at 888 ps: setup at SS gains exactly 55 ps (+68.6 ps) and hold does
+not change, so the layout also serves the 1.125 GHz grade. Nothing is
+listed in `tb/pending`.
 
-Against release 1.3 (run 30) and release 1.0 (run 11):
+Against release 1.4 (run 36) and release 1.0 (run 11):
 
-| Figure | Run 11 (1.0) | Run 30 (1.3) | Run 36 (1.4) |
+| Figure | Run 11 (1.0) | Run 36 (1.4) | Run 40 (1.5) |
 |---|---|---|---|
-| Power at the workload | 180.8 mW | 180.8 mW | 96.0 mW |
-| Macro, clock, sequential, combinational, leakage power | | 146.4, 6.3, 14.7, 13.4, 2.6 mW | 62.4, 5.7, 14.5, 13.4, 2.6 mW |
-| Static drop VDD, VSS | 2.03%, 1.94% | 2.04%, 1.94% | 0.91%, 0.93% |
-| Setup at SS, functional mode | +28.2 ps | +32.1 ps | +45.3 ps |
-| Hold at FF, SS | +3.2, +17.9 ps | +15.6, +31.9 ps | +13.6, +20.8 ps |
-| Clock skew, clock slew (sign-off) | 22.9, 43.8 ps | 47.4, 40.5 ps | 43.9, 46.1 ps |
-| Macro clock pin slew at TT, worst (OpenSTA on sign-off's TT parasitics) | | 137.3 ps | 73.8 ps |
-| Hold cells in the layout, area | 5,213, 333 um2 | 7,383, 471 um2 | 7,042, 454 um2 |
-| Placed cells | 69,191 | 73,729 | 72,719 |
+| Core clock period | 888 ps | 888 ps | 833 ps |
+| Setup at SS, functional mode | +28.2 ps | +45.3 ps | +13.6 ps |
+| Hold at FF, SS | +3.2, +17.9 ps | +13.6, +20.8 ps | +10.4, +12.0 ps |
+| Power at the workload | 180.8 mW | 96.0 mW | 99.7 mW |
+| Leakage, SLVT share | | 2.63 mW, 3.8% | 2.67 mW, 7.2% |
+| Static drop VDD, VSS | 2.03%, 1.94% | 0.91%, 0.93% | 0.98%, 1.00% |
+| Clock latency at SS, `clk` and `axi_clk` (sign-off) | | 314.5, 338.9 ps | 312.4, 320.3 ps |
+| Clock skew, clock slew (sign-off) | 22.9, 43.8 ps | 43.9, 46.1 ps | 48.7, 40.2 ps |
+| Hold cells in the layout, area | 5,213, 333 um2 | 7,042, 454 um2 | 6,705, 431 um2 |
+| Placed cells | 69,191 | 72,719 | 72,748 |
 
 Run 11's skew and hold-cell figures come from a rebuild of commit 1cde82b
 whose sign-off slack equals run 11's.
@@ -103,25 +106,38 @@ Still open, and worth knowing before you change the layout:
   layout of the outline, rows and pins alone ("start.v holds no cell in
   meshlet_decoder"), so the configuration has no frozen table, and the
   floorplan check's comparison with the pin list stands in.
-- The connectivity macros 2 and 3 are clocked about 25 ps after the
-  registers that feed them instead of 40 ps ahead: no tree net within the
-  clock stage's reach of them is early enough for a gate and a buffer. Hold
-  repair covers their inputs, and their read paths keep their setup goal.
-- The macro clock lead of the banks spreads from 10.2 to 52.1 ps around
-  its target of 40 ps, since the stage picks among a few tree nets.
-- The fixed macro power estimates, 34 mW, are now over a third of the
-  block's power, and the power figure rests on them.
-- The mutant check drew the read gate of bank 8 held open, which changes
-  no output. The locked bench misses it, so the release's mutant figures
-  are 28 of 30 and 19 of 20. The extra bench of commit 5ec949f catches it,
-  but the sign-off command does not count an extra bench at a release.
-- The worst setup paths are limited by the clocks: the worst joins the AXI
-  write strobes to the register block's counters (+45.3 ps), and sign-off's
-  clock skew figure is 43.9 ps.
-- The layout has 7,042 hold cells, 860 more than release 1.1. The trim
-  stage examined 433 hold cells and took off 150; the removal command
-  keeps 12 others that the stage would have removed.
-- A metal change on release 1.4 must redo release 1.2's patch, base digest,
+- The worst setup path is the fill unit's line gate enable from
+  `l2_rsp_valid` (+13.6 ps). The gate is clocked 162 ps before the mean to
+  balance its branch, so the enable has little time, and the gate stands
+  among its registers, 53 um from the logic at the pin. A trial that placed
+  it beside that logic before the tree was built changed nothing, because
+  the tree builder put it back (run 38).
+- The clock stage's move of a clock gate whose port registers stand far
+  from the mean has not acted in a kept run: in runs 39 and 40 no gate
+  stood more than 10 ps off, and in the run where a gate's branch stood
+  about 20 ps late it was not yet written. It is untried on that case.
+- The connectivity macros 0 and 1 are clocked 6.6 and 5.0 ps after the
+  registers that feed them instead of 40 ps ahead, and the bank clocks
+  lead theirs by 15.6 to 56.7 ps around the target of 40 ps, since the
+  clock stage picks among a few tree nets. Hold repair covers their
+  inputs, and no path of theirs is near failing.
+- The aim of `axi_clk`'s delay chain has not acted: the chain's first
+  round of buffers overshoots it and the loop only adds, so the chain took
+  eight buffers with or without the aim (runs 38 to 40). The AXI launch
+  comes 7.9 ps after `clk`'s mean at sign-off, against 24.4 ps in release
+  1.4, because the new tree needed two buffers fewer.
+- The fixed macro power estimates, 34 mW, are over a third of the block's
+  power, and the power figure rests on them.
+- The mutant check draws the read gate of bank 8 held open, which changes
+  no output. The locked bench misses it, so the figures that bind at a
+  release are 28 of 30 and 19 of 20. The extra bench, in all twelve bench
+  runs, catches it (29 of 30), but sign-off does not count an extra bench
+  at a release.
+- The hold-cell trim's attempt was taken back whole in runs 39 and 40, so
+  the layout keeps the routed repair's 6,705 hold cells. Taking cells off
+  the fill unit's line register inputs together brought some under the
+  input ports' new target of 17.2 ps.
+- A metal change on release 1.5 must redo release 1.2's patch, base digest,
   point finding, change script and configuration, which are at commit
   aaeffb9 (integration notes, section *Metal-only changes*).
 - The bench cannot make a core reset, a clear and a count meet in one
@@ -129,12 +145,14 @@ Still open, and worth knowing before you change the layout:
   second reset stage. The equivalence checks cover that case, from any
   state.
 - The DRC deck ran on sign-off's sample of the die's windows, and it
-  leaves 106,342 markers in rules that stock blocks also break
+  leaves 100,160 markers in rules that stock blocks also break
   unjudged. LVS is a trace of the GDS's metal to the cells' pins, because
   the kit has no LVS deck, and the SRAMs are black boxes taken as their LEF
   pins.
 - Timing, power and drop figures that touch the SRAMs are estimates, from
   typical-only timing views and the specification's macro power.
+- The 1.125 GHz use of the layout rests on sign-off's slack check at
+  888 ps (run 41). No other check ran at that period.
 - The M1 and M2 rails and a few supply shapes stand up to 23 nm outside the
   outer edges. The integration notes ask the chip for a 1.08 um halo there.
 - The timing models leave the 5% late derate out of their clock-to-output
@@ -147,8 +165,6 @@ Still open, and worth knowing before you change the layout:
 - Two mutants besides the gate survive as redundant logic, and the clock
   gates' test enable is exercised only by the scan shift test (see the
   verification document).
-- The scan stage's chain walk has no guard against a chain that loops back
-  on itself, which would make it run until the stage's time-out.
 
 ### RTL freeze and outline
 
@@ -160,7 +176,10 @@ release 1.2's change of the counters into the RTL, and adds an assertion on
 the AXI request registers that the handshake's hold exception rests on.
 Release 1.4 gates the SRAM clocks, for the power that run 31 estimated
 from release 1.3's power table and the workload's accesses (180.8 mW to
-96.6 mW), and adds the gates' assertions. At 50% utilization over the L (8,264 um2 of cells at synthesis of the frozen RTL, and 10,112 um2 of
+96.6 mW), and adds the gates' assertions. Release 1.5 changes no logic for
+its faster clock, since the layout at 833 ps closed every class of path
+that run 37 had found short. It adds assertions on the register block's
+access interval and the revision byte 0x06. At 50% utilization over the L (8,264 um2 of cells at synthesis of the frozen RTL, and 10,112 um2 of
 macros), the outline is a box of W = 272.16 um by H = 170.10 um,
 46,294.4 um2, with the notch from (163.30, 85.05) to (272.16, 170.10).
 Since the outline was frozen, the specification's limits hold it as a goal
@@ -168,38 +187,39 @@ of at most 46,294.5 um2.
 
 ## Targets and results
 
-The figures come from run 36, the release run of release 1.4. Figures
+The figures come from run 40, the release run of release 1.5. Figures
 marked *estimate* rest on the SRAMs' typical-only timing views or on power
 figures that the specification gives as estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Cells | about 50,000 | 51,803 at 7 lanes at synthesis; 72,719 placed, with scan, tree, buffers, spares and fill | synthesis and sign-off |
+| Cells | about 50,000 | 51,633 at 7 lanes at synthesis; 72,748 placed, with scan, tree, buffers, spares and fill | synthesis and sign-off |
 | Outline | at most 46,294.5 um2 | 46,294.4 um2 | sign-off goal |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.888 ns, slack >= 0; from release 1.3 at least +28.2 ps in both modes | +45.3 ps | sign-off goal (*estimate*) |
-| AXI4-Lite clock | 1.776 ns, slack >= 0 | met | sign-off |
-| Hold at SS and FF | slack >= 0; from release 1.3 at least 8 ps | +20.8 ps at SS, +13.6 ps at FF, in both modes | sign-off goal |
-| Scan shift clock | 10 ns | +6.19 ns setup, hold as above | sign-off |
-| Port registers' clock arrival | within 44.4 ps of the mean at every corner | 19.2 ps at SS, 14.9 ps at FF | sign-off |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.888 ns, slack >= 0; release 1.5 at 0.833 ns (1.2 GHz), slack >= 0 | +13.6 ps at 0.833 ns; +68.6 ps at 0.888 ns (run 41) | sign-off goal (*estimate*) |
+| AXI4-Lite clock | 1.776 ns, slack >= 0; release 1.5 at 1.666 ns | met | sign-off |
+| Hold at SS and FF | slack >= 0; from release 1.3 at least 8 ps | +12.0 ps at SS, +10.4 ps at FF, in both modes | sign-off goal |
+| Scan shift clock | 10 ns; from release 1.3 setup at least +28.2 ps | +6.31 ns setup, hold as above | sign-off goal |
+| Port registers' clock arrival | within 5% of the period of the mean at every corner, 41.65 ps at 833 ps | 14.6 ps at SS, 11.7 ps at FF | sign-off |
 | Uncertainty, port delays, derates | 27/8 ps, locked budgets, 5% | in the constraints of both modes | sign-off and early sign-off |
 | Full scan, clock gating | all flops in 32 chains | 14,215 flops (122 of them spare) in 32 chains, each in one clock domain, shift test passes; 91 clock gates, 36 of them on the SRAM ports | `make scan-shift`, the scan stage's domain check; gates counted in the final netlist |
-| Utilization over the L | 50% at the start | 56.6% routed | `make check-floorplan` |
+| Utilization over the L | 50% at the start | 56.5% routed | `make check-floorplan` |
 | Signal layers | M1 to M7 | M1 to M7, M8 and M9 for the grid | sign-off and `make check-floorplan` |
-| SLVT share | at most 28% | 3.8% (2,989 of 79,258 cells) | `make check-floorplan` |
-| Spare cells | about 1% of the cell area, every register within about 25 um of a cluster | 854 in 61 clusters, 122 um2 (1.1%), farthest register 19.3 um; none used | `make check-floorplan` |
-| Pins, pin order, outline | release 1.1's | every pin equal to the list from release 1.2's final layout; abstract's pins and header equal to release 1.3's | `make check-floorplan` and the views |
-| Release number in metal | `ID` reads the release from tie cells | 0x4D494405 on the RTL and the routed netlist | bench and `make check-floorplan` |
+| SLVT share | at most 28% | 7.2% (5,707 of 79,287 cells) | `make check-floorplan` |
+| Spare cells | about 1% of the cell area, every register within about 25 um of a cluster | 854 in 61 clusters, 122 um2 (1.1%), farthest register 19.8 um; none used | `make check-floorplan` |
+| Pins, pin order, outline | release 1.1's | every pin equal to the list from release 1.2's final layout; abstract's pins and header equal to release 1.4's | `make check-floorplan` and the views |
+| Release number in metal | `ID` reads the release from tie cells | 0x4D494406 on the RTL and the routed netlist | bench and `make check-floorplan` |
 | SRAM clock gating | every port's clock gated by its access, open in reset and under `scan_en` | 36 gates, each with a buffer of its own to its pin; assertions both ways pass in every bench run, the gate held open fails the bench | bench and sign-off's faults check |
+| Register access interval | a write takes effect at the first `clk` edge after its access | assertions pass in every bench run; a clear made a clock late fails the bench | bench and sign-off's faults check |
 | Counter clear in a counting clock | restarts at that clock's count | passes on the RTL and the routed netlist | bench |
-| Static IR drop | at most 3% per rail | 0.91% VDD, 0.93% VSS | sign-off (*estimate*) |
+| Static IR drop | at most 3% per rail | 0.98% VDD, 1.00% VSS | sign-off (*estimate*) |
 | Gather latency | at most 6, same for every bank | 6 for all 16 banks, spread 0 | bench, RTL and routed netlist |
 | Throughput, strip workload | at least 0.75 triangle per lane per clock | 0.968 | bench, RTL and routed netlist |
-| Power at the workload | at most 140 mW from release 1.4 | 96.0 mW | sign-off goal (*estimate*) |
+| Power at the workload | at most 140 mW from release 1.4 | 99.7 mW | sign-off goal (*estimate*) |
 | DRC, LVS, routing | clean | clean: no router marker, short or open | sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars, 30 checks | `make signoff` and `--release` |
 
 Sign-off takes each macro at its Liberty power plus the specification's
-estimate (62.4 mW of the block's 96.0 mW at the workload in run 36, of
+estimate (64.1 mW of the block's 99.7 mW at the workload in run 40, of
 which the estimates are 34 mW), so its drop figure is the higher of the
 two.
 
@@ -216,10 +236,8 @@ RTL, the four-state reset check, the synthesis bad case, synthesis,
 floorplan and placement, the equivalence of the placed netlist with the
 RTL, the early sign-off of the placed layout in both modes, and the
 floorplan checks and the scan domain checks with their bad-input cases.
-From clean checkouts with an empty `HOME`, `.ci/run` passed here in 8.8
-minutes on commit 1e9eccd, the release, and in 8.0 minutes on commit
-1941a86, with the extra bench; later commits change documents and run
-records only (CI aims at 20).
+From a clean checkout with an empty `HOME`, `.ci/run` passed here in 9.2
+minutes on commit 10a9358, the release (CI aims at 20).
 
 Other targets:
 
@@ -235,7 +253,7 @@ Other targets:
 | `make equivalence EQ_NETLIST=...` | proves a netlist equal to the RTL |
 | `make bench` | the bench's twelve runs, as the sign-off command runs them |
 | `make reset-x`, `make scan-shift` | four-state reset check and scan shift through every chain |
-| `make check-scan-domains`, `make check-scan-domains-cases` | the scan stage's domain check on a placed layout, and on two bad copies, each of which must fail it |
+| `make check-scan-domains`, `make check-scan-domains-cases` | the scan stage's domain check on a placed layout, and on three bad copies (a hop between domains, a cut chain, a chain wired back on itself), each of which must fail it |
 | `make access-count` | each macro port's accesses and gated clock edges in the workload run on the RTL |
 | `make power-groups` | sign-off's power of a final layout by cell group, set beside its report |
 | `make check-floorplan` | utilization over the L, empty notch, pull-back from the notch edges, pin sides, pins against `flow/pins.tsv`, macros, layers, chains, spare cells against `eco/used_spares.txt`, revision ties, SLVT share |
@@ -244,7 +262,8 @@ Other targets:
 | `make readme-picture` | draws the floorplan of the final layout, with the spare clusters and any used spares, into `doc/images/layout.png` |
 | `make check-clock-ports`, `make check-clock-ports-cases` | the clock stage's bound on port registers, on a stage database and on its bad case |
 | `make worst-paths-cases` | the worst-path report on three bad inputs, each of which must fail it |
-| `make worst-paths` | the ten worst setup paths at SS in functional mode, grouped, the decode loop's worst path, and each macro clock pin's gate enable slack, clock arrival and slew, from the final DEF and sign-off's SS parasitics (`WORST_LAYOUT`, `WORST_SPEF`) |
+| `make worst-paths` | the ten worst setup paths at SS in functional mode, grouped, the decode loop's worst path, each position bank's worst path into and out of its data register, and each macro clock pin's gate enable slack, clock arrival and slew, from the final DEF and sign-off's SS parasitics (`WORST_LAYOUT`, `WORST_SPEF`) |
+| `make setup-classes` | sign-off's setup slack at SS by path class (WNS, TNS, failing endpoints and the worst path of each), from its functional timing table (`CLASSES_TABLE`) |
 | `make hold-cells` | the hold cells on the 100 worst setup paths at SS, the stage that put each there, both paths' clock cells, and the hold of their endpoints at SS and FF with and without them, from the final DEF and sign-off's parasitics |
 | `make correlation` | the flow's timing of the final database (extracted wires, global routes, placement) against sign-off's, endpoint by endpoint, by path group |
 | `make signoff` | the whole flow from RTL to GDS and the sign-off, compared with `runs/signoff.csv`, then the own checks and the worst setup paths |
