@@ -5,8 +5,8 @@ import re
 import sys
 
 # Class order
-# A path takes the first class that fits it. The decode loop is the one that the issue needs
-# closed in one clock; the names are those of scripts/worst_paths.tcl.
+# A path takes the first class that fits it. The decode loop must close in one clock, and its
+# names are those of scripts/worst_paths.tcl.
 LOOP = re.compile(r"^u_decode\.(front_|g_full\.(after_|second_allowed)|lines_(requested|loaded)\[|window_|delta_base\[|strip\[)")
 PORT_GROUPS = [
     ("ports: L2 return", r"^l2_rsp_"),
