@@ -53,8 +53,11 @@ module reset_x_tb;
 
   meshlet_decoder dut (.*);
 
-  // Run clk at 1.125 GHz and axi_clk at half of it, in phase
-  always #0.444 clk = ~clk;
+  // Run clk at 833 ps and axi_clk at half of it, in phase
+  always begin
+    #0.416 clk = ~clk;
+    #0.417 clk = ~clk;
+  end
 
   always @(posedge clk) axi_clk <= ~axi_clk;
 
