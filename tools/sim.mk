@@ -109,6 +109,6 @@ access-count:
 	@printf '%s\n' $(DESIGN_FILES) $(SIM_CELL_FILES) $(BENCH_FILES) tests/access_count/access_count.sv \
 	  > $(ACCESS_COUNT_DIR)/files.f
 	@echo "access-count: $(ACCESS_COUNT_RUN) on the RTL, log in $(ACCESS_COUNT_DIR)/run.log"
-	@$(POPPY) sim -f $(ACCESS_COUNT_DIR)/files.f --top meshlet_decoder_tb --seed 1 --x-initial 0 $(ACCESS_COUNT_RUN) \
+	@$(POPPY) sim -f $(ACCESS_COUNT_DIR)/files.f --top meshlet_decoder_tb --seed 1 --x-initial 0 $(ACCESS_COUNT_RUN) +period_ns=$(BENCH_PERIOD) \
 	  > $(ACCESS_COUNT_DIR)/run.log 2>&1 || { tail -n 20 $(ACCESS_COUNT_DIR)/run.log; exit 1; }
 	python3 tests/access_count/access_summary.py $(ACCESS_COUNT_DIR)/run.log
