@@ -195,3 +195,12 @@ period changed, in an output folder of its own. Setup at SS was
 +68.6 ps, exactly 55.0 ps above this run's, on the same path, and hold
 equalled this run's at every corner (+10.4 ps at FF, +12.0 ps at SS).
 Shift-mode timing did not change. No other check ran at 888 ps.
+
+Not exact in this run
+---------------------
+
+The four-state reset check of commit 10a9358 still drove ``clk`` at
+888 ps. It runs without delays, so its result does not depend on the
+period, and commit 17ae88b drives it at 833 ps. The ``make
+access-count`` rule likewise ran the bench at its default period until
+commit 9935c12; it counts clocks, not time.
