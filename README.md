@@ -236,8 +236,9 @@ RTL, the four-state reset check, the synthesis bad case, synthesis,
 floorplan and placement, the equivalence of the placed netlist with the
 RTL, the early sign-off of the placed layout in both modes, and the
 floorplan checks and the scan domain checks with their bad-input cases.
-From a clean checkout with an empty `HOME`, `.ci/run` passed here in 9.2
-minutes on commit 10a9358, the release (CI aims at 20).
+From clean checkouts with an empty `HOME`, `.ci/run` passed here in 9.2
+minutes on commit 10a9358, the release, and in 7.0 minutes on commit
+66b346c; later commits change documents only (CI aims at 20).
 
 Other targets:
 
