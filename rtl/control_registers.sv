@@ -35,7 +35,7 @@ module control_registers (
   localparam logic [9:0]  ADDRESS_CREDIT_WAIT = 10'h007;
   localparam logic [9:0]  ADDRESS_SCRATCH = 10'h008;
   localparam logic [23:0] IDENTIFIER = 24'h4D_4944;
-  localparam logic [7:0]  REVISION = 8'h06;
+  localparam logic [7:0]  REVISION = 8'h07;
 
   // Take the layout release from tie cells
   logic [7:0] revision;

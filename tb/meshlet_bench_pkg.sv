@@ -24,7 +24,7 @@ package meshlet_bench_pkg;
   localparam bit [11:0] REGISTER_BEATS = 12'h018;
   localparam bit [11:0] REGISTER_CREDIT_WAIT = 12'h01C;
   localparam bit [11:0] REGISTER_SCRATCH = 12'h020;
-  localparam bit [31:0] ID_VALUE = 32'h4D49_4406;
+  localparam bit [31:0] ID_VALUE = 32'h4D49_4407;
 
   localparam bit [1:0] RESPONSE_OKAY = 2'd0;
   localparam bit [1:0] RESPONSE_SLVERR = 2'd2;
