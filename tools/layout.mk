@@ -20,7 +20,6 @@ FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 PLACE_DIR := $(BUILD_DIR)/place
 CTS_DIR := $(BUILD_DIR)/cts
 ROUTE_DIR := $(BUILD_DIR)/route
-TRIM_DIR := $(BUILD_DIR)/trim
 FINAL_DIR := $(BUILD_DIR)/final
 ECO_DIR := $(BUILD_DIR)/eco
 LAYOUT_HOOKS := tools/layout_hooks.tcl
@@ -34,7 +33,6 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/spares.tcl flow/scan.tcl flow/macro
 PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
 CTS_SCRIPTS := flow/cts.tcl flow/spares.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
 ROUTE_SCRIPTS := flow/route.tcl flow/route_repair.tcl $(FLOW_COMMON)
-TRIM_SCRIPTS := flow/hold_trim.tcl flow/hold_trim_shift.tcl $(FLOW_COMMON)
 FINAL_SCRIPTS := flow/final.tcl $(FLOW_COMMON)
 
 # Platform views for the stream
@@ -45,7 +43,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_EMPTY := fakeram_* fakeregfile_*
 
-.PHONY: floorplan place cts route trim final eco layout-images check-floorplan check-floorplan-cases \
+.PHONY: floorplan place cts global-route route final eco layout-images check-floorplan check-floorplan-cases \
   check-clock-ports check-clock-ports-cases check-scan-domains check-scan-domains-cases FORCE
 
 FORCE:
@@ -63,8 +61,7 @@ FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(LAYOUT_SDC) $(PLACE_SCRIPTS)
 CTS_INPUTS := $(PLACE_DIR)/place.odb $(LAYOUT_SDC) $(CTS_SCRIPTS)
 ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(LAYOUT_SDC) $(ROUTE_SCRIPTS)
-TRIM_INPUTS := $(ROUTE_DIR)/route.odb $(LAYOUT_SDC) $(SDC_SHIFT) $(TRIM_SCRIPTS)
-FINAL_INPUTS := $(TRIM_DIR)/trim.odb $(LAYOUT_SDC) $(FINAL_SCRIPTS)
+FINAL_INPUTS := $(ROUTE_DIR)/route.odb $(LAYOUT_SDC) $(FINAL_SCRIPTS)
 GDS_INPUTS := $(FINAL_DIR)/$(DESIGN).def flow/stream.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
 SOURCES_INPUTS := $(FINAL_DIR)/$(DESIGN).odb flow/power_sources.tcl flow/settings.tcl
 
@@ -79,9 +76,6 @@ $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(LAYOUT_OPTIONS))
-
-$(TRIM_DIR)/inputs.sha256: $(TRIM_INPUTS) FORCE
-	$(call content_stamp,$(TRIM_INPUTS),$(LAYOUT_OPTIONS))
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(call content_stamp,$(FINAL_INPUTS),$(LAYOUT_OPTIONS))
@@ -129,29 +123,23 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	$(call run_stage,droute,flow/route.tcl,INPUT_DB=$(CTS_DIR)/cts.odb)
 	$(call run_stage,route,flow/route_repair.tcl,INPUT_DB=$(ROUTE_DIR)/droute.odb)
 
-# Hold cells that the routed design does not need taken off, with shift hold read before and after
-trim: $(TRIM_DIR)/trim.odb
+# Trial of the routing stage up to the repair on global routes, to judge a change of the earlier
+# stages by its hold cells and slack there
+GROUTE_DIR := $(BUILD_DIR)/groute
+global-route: $(GROUTE_DIR)/groute.odb
 
-$(TRIM_DIR)/trim.odb: $(TRIM_DIR)/inputs.sha256
-	@mkdir -p $(TRIM_DIR)/before
-	@echo "trim: shift hold before the trim, laypnr, log in $(TRIM_DIR)/before/trim_shift.log"
-	@$(LAYOUT_ENV) SDC_FILE=$(SDC_SHIFT) INPUT_DB=$(ROUTE_DIR)/route.odb RESULTS_DIR=$(TRIM_DIR)/before TRIM_SHIFT_RECORD=1 \
-	  $(LAYPNR) $(LAYPNR_FLAGS) -log $(TRIM_DIR)/before/trim_shift.log flow/hold_trim_shift.tcl > /dev/null \
-	  || { tail -n 20 $(TRIM_DIR)/before/trim_shift.log; exit 1; }
-	$(call run_stage,trim,flow/hold_trim.tcl,INPUT_DB=$(ROUTE_DIR)/route.odb)
-	@echo "trim: shift hold after the trim, laypnr, log in $(TRIM_DIR)/trim_shift.log"
-	@$(LAYOUT_ENV) SDC_FILE=$(SDC_SHIFT) INPUT_DB=$@ RESULTS_DIR=$(TRIM_DIR) \
-	  TRIM_SHIFT_BASE=$(TRIM_DIR)/before/trim_shift_below.tsv \
-	  $(LAYPNR) $(LAYPNR_FLAGS) -log $(TRIM_DIR)/trim_shift.log flow/hold_trim_shift.tcl > /dev/null \
-	  || { rm -f $@; tail -n 20 $(TRIM_DIR)/trim_shift.log; exit 1; }
-	@grep "^shift:" $(TRIM_DIR)/trim_shift.log | tail -n 1
+$(GROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(LAYOUT_OPTIONS))
+
+$(GROUTE_DIR)/groute.odb: $(GROUTE_DIR)/inputs.sha256
+	$(call run_stage,droute,flow/route.tcl,INPUT_DB=$(CTS_DIR)/cts.odb ROUTE_UNTIL=global)
 
 # Final database, DEF, stream, picture and power feed points
 final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png \
   $(FINAL_DIR)/power_sources.toml $(FINAL_DIR)/shift_hold.rpt
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
-	$(call run_stage,$(DESIGN),flow/final.tcl,INPUT_DB=$(TRIM_DIR)/trim.odb)
+	$(call run_stage,$(DESIGN),flow/final.tcl,INPUT_DB=$(ROUTE_DIR)/route.odb)
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/gds.sha256
 	@echo "stream: KLayout, log in $(@D)/stream.log"
