@@ -15,7 +15,7 @@ LANES ?=
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths setup-classes worst-paths-cases pin-order pin-list hold-cells correlation power-groups \
+.PHONY: all synth equivalence floorplan place bench ci signoff own-checks worst-paths setup-classes worst-paths-cases pin-order pin-list hold-cells hold-need clock-structure correlation power-groups \
   readme-picture spares spare-nearest clean
 all: synth
 
@@ -141,6 +141,42 @@ hold-cells:
 	$(HOLD_ENV) HOLD_SPEF=$(HOLD_SPEF_DIR)/FF.spef HOLD_CORNER=fast HOLD_ENDPOINTS=$(HOLD_DIR)/slow.tsv \
 	  HOLD_OUT=$(HOLD_DIR)/fast.tsv $(HOLD_RUN) > $(HOLD_DIR)/fast.log 2>&1 || { tail -n 5 $(HOLD_DIR)/fast.log; exit 1; }
 	@sed -n '/^group /,$$p' $(HOLD_DIR)/slow.log $(HOLD_DIR)/fast.log
+
+# Hold cells by class and what sets their hold need, at SS and FF, from a final DEF and sign-off's
+# parasitics, one corner a session; the stage that inserted each cell is read from the stage netlists
+NEED_LAYOUT ?= $(FINAL_BASE).def
+NEED_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+NEED_DIR ?= $(BUILD_DIR)/hold_need
+NEED_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FUNC) NEED_LAYOUT=$(NEED_LAYOUT) \
+  NEED_STAGES="cts=$(BUILD_DIR)/cts/cts.v global_route=$(BUILD_DIR)/route/droute.v routed=$(BUILD_DIR)/route/route.v"
+NEED_RUN := $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/hold_need.tcl
+
+hold-need:
+	@mkdir -p $(NEED_DIR)
+	$(NEED_ENV) NEED_SPEF=$(NEED_SPEF_DIR)/SS.spef NEED_CORNER=slow NEED_OUT=$(NEED_DIR)/SS.tsv \
+	  $(NEED_RUN) > $(NEED_DIR)/SS.log 2>&1 || { tail -n 5 $(NEED_DIR)/SS.log; exit 1; }
+	$(NEED_ENV) NEED_SPEF=$(NEED_SPEF_DIR)/FF.spef NEED_CORNER=fast NEED_OUT=$(NEED_DIR)/FF.tsv \
+	  $(NEED_RUN) > $(NEED_DIR)/FF.log 2>&1 || { tail -n 5 $(NEED_DIR)/FF.log; exit 1; }
+	python3 scripts/hold_need.py $(NEED_DIR)/SS.tsv $(NEED_DIR)/FF.tsv | tee $(NEED_DIR)/summary.txt
+
+# Clock structure of a final layout at SS, TT and FF on sign-off's parasitics, one corner a session:
+# register arrivals and clock paths, insertion delay by kind of clock cell, register classes, skew,
+# clock gate enables, macro clock pins and clock cell totals
+CLOCKS_LAYOUT ?= $(FINAL_BASE).def
+CLOCKS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+CLOCKS_DIR ?= $(BUILD_DIR)/clocks
+CLOCKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FUNC) CLOCKS_LAYOUT=$(CLOCKS_LAYOUT)
+CLOCKS_RUN := $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/clock_structure.tcl
+
+clock-structure:
+	@mkdir -p $(CLOCKS_DIR)
+	$(CLOCKS_ENV) CLOCKS_SPEF=$(CLOCKS_SPEF_DIR)/SS.spef CLOCKS_CORNER=slow CLOCKS_OUT=$(CLOCKS_DIR)/slow \
+	  $(CLOCKS_RUN) > $(CLOCKS_DIR)/slow.log 2>&1 || { tail -n 5 $(CLOCKS_DIR)/slow.log; exit 1; }
+	$(CLOCKS_ENV) CLOCKS_SPEF=$(CLOCKS_SPEF_DIR)/TT.spef CLOCKS_CORNER=typical CLOCKS_OUT=$(CLOCKS_DIR)/typical \
+	  $(CLOCKS_RUN) > $(CLOCKS_DIR)/typical.log 2>&1 || { tail -n 5 $(CLOCKS_DIR)/typical.log; exit 1; }
+	$(CLOCKS_ENV) CLOCKS_SPEF=$(CLOCKS_SPEF_DIR)/FF.spef CLOCKS_CORNER=fast CLOCKS_OUT=$(CLOCKS_DIR)/fast \
+	  $(CLOCKS_RUN) > $(CLOCKS_DIR)/fast.log 2>&1 || { tail -n 5 $(CLOCKS_DIR)/fast.log; exit 1; }
+	python3 scripts/clock_structure.py $(CLOCKS_DIR)/slow $(CLOCKS_DIR)/typical $(CLOCKS_DIR)/fast | tee $(CLOCKS_DIR)/tables.txt
 
 # Sign-off's power by group of cells, from its per-instance table of a final layout, set beside its report
 POWER_TSV ?= build/signoff/$(DESIGN)/power/instances.tsv

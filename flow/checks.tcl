@@ -185,6 +185,24 @@ proc report_corner_slacks {report_file {prefix ""}} {
   close $report
 }
 
+# Report the count and area of hold cells
+proc report_hold_cells {report_file {prefix ""}} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match $::flow::setup(hold_cells) [$master getName]]} {
+      incr count
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+    }
+  }
+  set report [open $report_file a]
+  puts $report "${prefix}hold_cells $count"
+  puts $report [format "%shold_cell_area_um2 %.1f" $prefix $area]
+  close $report
+  puts [format "hold: %d hold cells, %.1f um2" $count $area]
+}
+
 # Return the registers on paths from or to ports, scan ports aside
 proc port_registers {} {
   set inputs {}

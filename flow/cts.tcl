@@ -67,6 +67,25 @@ proc route_estimate {} {
   estimate_parasitics -global_routing
 }
 
+# Take the delay buffer next to a clock port out of its chain
+proc remove_delay_buffer {bterm} {
+  set source [$bterm getNet]
+  set buffer [[lindex [$source getITerms] 0] getInst]
+  if {[llength [$source getITerms]] != 1 || ![string match clkdelay_* [$buffer getName]]} {
+    fail "clock: [$bterm getName] does not drive a delay buffer alone"
+  }
+  set output [[$buffer findITerm Y] getNet]
+  $buffer setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 # Delay each shorter tree by a chain of buffers at its root, up to the latest tree's mean arrival
 # Each round adds most of the buffers still wanting, by the delay that the last round measured.
 proc balance_trees {corner} {
@@ -100,7 +119,134 @@ proc balance_trees {corner} {
       set stage [expr {max($::flow::cts(delay_stage) / 2.0, ($later - $latency) / $added)}]
       set latency $later
     }
+
+    # Take buffers off the chain while the clock stands later than its aim by over half a stage
+    # The first round measures a chain's stage on the shorter tree and can overshoot by a buffer.
+    while {$count > 0 && $latency - $target > $stage / 2.0} {
+      incr count -1
+      remove_delay_buffer $bterm
+      detailed_placement
+      route_estimate
+      set earlier [register_latency $clock $corner]
+      puts [format "clock: %s chain one buffer shorter, from %.1f to %.1f ps" $clock $latency $earlier]
+      set latency $earlier
+    }
+
+    # Size the buffer next to the port for the last few picoseconds, one size after another
+    if {$count > 0} {
+      set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+      set best [list [[$buffer getMaster] getName] $latency]
+      $buffer setDoNotTouch 0
+      foreach master $::flow::cts(delay_trim_cells) {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        detailed_placement
+        route_estimate
+        set trial [register_latency $clock $corner]
+        if {abs($trial - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $master $trial]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      $buffer setDoNotTouch 1
+      detailed_placement
+      route_estimate
+      set latency [register_latency $clock $corner]
+      puts [format "clock: %s chain ends in %s, %.1f ps" $clock [lindex $best 0] $latency]
+    }
     puts [format "clock: %s delayed by %d buffers to %.1f ps, against %.1f ps" $clock $count $latency $target]
+  }
+}
+
+# Return each clock's register arrivals at every corner as offsets from the clock's mean, in ps
+proc register_offsets {} {
+  set offsets {}
+  foreach clock [all_clocks] {
+    foreach corner $::corners {
+      set arrivals [register_arrivals [get_name $clock] $corner]
+      set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+      dict for {pin time} $arrivals {
+        dict set offsets $pin $corner [expr {$time - $mean}]
+      }
+    }
+  }
+  return $offsets
+}
+
+# Return the largest spread of register arrivals over the clocks and corners, in ps
+proc largest_spread {offsets} {
+  set spread 0.0
+  foreach corner $::corners {
+    set times [lmap {pin corners} $offsets {dict get $corners $corner}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+  }
+  return $spread
+}
+
+# Resize the tree buffers that drive registers far from their clock's mean, a size up where the
+# registers come late and a size down where they come early, and keep each round that narrows
+# the spread
+# The tree builder sizes its buffers by their load on placement estimates, and on global routes some
+# come out a size off: a BUFx4 that fed a BUFx12 left the spare flops below it 29 ps after the mean
+# at SS (run 42). A leaf at the end of the size list passes the step to the buffer that feeds it.
+proc resize_outlying_leaves {window rounds} {
+  set block [ord::get_db_block]
+  set sizes $::flow::cts(buffers)
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set offsets [register_offsets]
+    set before [largest_spread $offsets]
+    set changes {}
+    dict for {pin corners} $offsets {
+      set late [tcl::mathfunc::max {*}[dict values $corners]]
+      set early [tcl::mathfunc::min {*}[dict values $corners]]
+      if {$late <= $window && $early >= -$window} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set output [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set driver [$output getInst]
+      set step [expr {$late > $window ? 1 : -1}]
+      set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+      if {($step > 0 && $index == [llength $sizes] - 1) || ($step < 0 && $index == 0)} {
+        set upstream [[[$driver findITerm A] getNet] getFirstOutput]
+        if {$upstream ne "NULL"} {
+          set driver [$upstream getInst]
+          set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+        }
+      }
+      set master [[$driver getMaster] getName]
+      if {$index < 0 || [dict exists $changes [$driver getName]]} {
+        continue
+      }
+      set next [lindex $sizes [expr {$index + $step}]]
+      if {$next ne "" && $index + $step >= 0} {
+        dict set changes [$driver getName] [list $master $next]
+      }
+    }
+    if {[dict size $changes] == 0} {
+      puts [format "clock: round %d, no leaf to resize, spread %.1f ps" $round $before]
+      return
+    }
+    dict for {name pair} $changes {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $pair 1]]
+    }
+    detailed_placement
+    route_estimate
+    set after [largest_spread [register_offsets]]
+    if {$after >= $before} {
+      dict for {name pair} $changes {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $pair 0]]
+      }
+      detailed_placement
+      route_estimate
+      puts [format "clock: round %d, %d leaves resized and taken back, spread %.1f ps against %.1f ps" \
+        $round [dict size $changes] $after $before]
+      return
+    }
+    puts [format "clock: round %d, %d leaves resized, spread from %.1f to %.1f ps" $round [dict size $changes] \
+      $before $after]
   }
 }
 
@@ -438,85 +584,6 @@ proc mean_arrival {iterms corner} {
   return [expr {$total / [llength $iterms]}]
 }
 
-# Return the clock gate whose branch holds a clock pin, or an empty string below no gate
-proc branch_gate {iterm} {
-  set driver [[branch_root $iterm] getFirstOutput]
-  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  return [$driver getInst]
-}
-
-# Hang each clock gate whose port registers the tree clocks late or early on a tree net that moves
-# them to the clock's mean
-# A gate's branch stands off the mean by different shares at SS and FF (about 20 ps late at SS and
-# 25 ps at FF behind the output unit's gate in run 38), so the gate moves by the mean of the two
-# offsets, counted in SS time. Port registers moved singly cannot come earlier than their gate.
-proc advance_gate_branches {} {
-  set at_ports [port_registers]
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set offsets {}
-    set means {}
-    foreach corner $::corners {
-      set arrivals [register_arrivals $name $corner]
-      set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-      dict set means $corner $mean
-      dict for {pin time} $arrivals {
-        if {![dict exists $at_ports [get_full_name [$pin instance]]]} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set gate [branch_gate [$inst findITerm [get_property $pin lib_pin_name]]]
-        if {$gate ne ""} {
-          dict lappend offsets [$gate getName] $corner [expr {$time - $mean}]
-        }
-      }
-    }
-
-    # Candidates are the clock's own tree nets above its gates
-    set root [[[ord::get_db_block] findBTerm $name] getNet]
-    set candidates {}
-    foreach candidate [tree_nets $root slow] {
-      if {![string match clk*_macro_* [[lindex $candidate 1] getName]]} {
-        lappend candidates $candidate
-      }
-    }
-    set scale [expr {[dict get $means slow] / [dict get $means fast]}]
-    puts "clock: [dict size $offsets] $name gates clock port registers"
-    dict for {gate_name pairs} $offsets {
-      set sums {slow 0.0 fast 0.0}
-      set counts {slow 0 fast 0}
-      foreach {corner offset} $pairs {
-        dict set sums $corner [expr {[dict get $sums $corner] + $offset}]
-        dict incr counts $corner
-      }
-      set slow_offset [expr {[dict get $sums slow] / [dict get $counts slow]}]
-      set fast_offset [expr {[dict get $sums fast] / [dict get $counts fast]}]
-      set shift [expr {($slow_offset + $fast_offset * $scale) / 2.0}]
-      if {abs($shift) <= $::flow::cts(gate_trim)} {
-        puts [format "clock: gate %s stays, %+.1f ps off the mean at SS and %+.1f ps at FF" $gate_name \
-          $slow_offset $fast_offset]
-        continue
-      }
-      set gate [[ord::get_db_block] findInst $gate_name]
-      set clock_pin [$gate findITerm CLK]
-      set before [rise_arrival [get_pins $gate_name/CLK] slow]
-      lassign [$gate getLocation] x y
-      lassign [pick_tree_net $candidates $x $y [expr {$before - $shift}] 0] source guess
-      if {$source eq "" || $source eq [$clock_pin getNet]} {
-        puts [format "clock: gate %s stays, %+.1f ps off the mean at SS and %+.1f ps at FF" $gate_name \
-          $slow_offset $fast_offset]
-        continue
-      }
-      $clock_pin disconnect
-      $clock_pin connect $source
-      puts [format "clock: gate %s moved to %s, %+.1f ps off the mean at SS and %+.1f ps at FF, aiming %.1f ps earlier" \
-        $gate_name [$source getName] $slow_offset $fast_offset $shift]
-    }
-  }
-}
-
 # Move the port registers that the tree clocks far from its mean onto buffers of their own
 # Registers on one leaf net go together, a few to a buffer, each buffer fed from the tree net whose
 # arrival brings them nearest the mean. The macros' own clock nets are no candidates.
@@ -662,7 +729,7 @@ reorder_scan_chains $offsets
 keep_spare_flops
 detailed_placement
 route_estimate
-advance_gate_branches
+resize_outlying_leaves $::flow::cts(leaf_window) $::flow::cts(leaf_rounds)
 keep_clock_cells_fed
 route_estimate
 trim_port_registers slow
@@ -712,16 +779,12 @@ report_clock_skew
 # register 34.9 ps off its clock's mean in run 25, over this stage's limit.
 hold_clock_trees
 
-# Repair setup, then hold with a margin, at both corners, and route the changed nets again
-# Hold repair may use the hold buffers, which the platform bars with its other weak cells, because
-# their longer delay takes fewer cells.
+# Repair setup at both corners, and route the changed nets again
+# Hold waits for the repair on global routes in the routing stage. Repaired here as well, on this
+# stage's estimates, it put 3,583 hold cells in that the later repair built on, where the later
+# repair alone needed 970 fewer for the same targets (run 43).
 global_route -start_incremental
 repair_timing -setup -setup_margin $::flow::cts(setup_margin)
-unset_dont_use $::flow::setup(hold_cells)
-set_macro_hold_extra $::flow::cts(macro_hold_extra)
-repair_timing -hold -hold_margin $::flow::cts(hold_margin)
-set_macro_hold_extra 0
-set_dont_use $::flow::setup(hold_cells)
 detailed_placement
 global_connect
 global_route -end_incremental
@@ -729,6 +792,7 @@ estimate_parasitics -global_routing
 
 # Time, check and save the stage
 report_corner_slacks $results/cts.rpt
+report_hold_cells $results/cts.rpt
 report_clock_arrivals $results/cts.rpt
 report_clock_skew
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout}

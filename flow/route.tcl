@@ -35,7 +35,14 @@ global_route -end_incremental -congestion_report_file $results/congestion_repair
 report_overflow $results/congestion_repair.rpt $results/droute.rpt repaired_
 estimate_parasitics -global_routing
 report_corner_slacks $results/droute.rpt repaired_
+report_hold_cells $results/droute.rpt repaired_
 report_clock_arrivals $results/droute.rpt
+
+# Stop here for a trial judged on global routes
+if {[info exists ::env(ROUTE_UNTIL)] && $::env(ROUTE_UNTIL) eq "global"} {
+  write_db $results/groute.odb
+  exit
+}
 
 # Open the notch's obstructions on the pin layers in front of the notch pins only
 # The notch pins end on the notch edge, so an obstruction that starts there touches every one of

@@ -134,6 +134,10 @@ namespace eval flow {
   set cts(root_buffer) BUFx24_ASAP7_75t_L
   set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   set cts(max_skew) 25
+  # Leaves whose registers stand this far from the mean at SS or FF are resized. At 20 ps the spread
+  # on global routes fell from 50.6 to 43.5 ps at SS, at 12 ps to 39.4 ps (run 43).
+  set cts(leaf_window) 12
+  set cts(leaf_rounds) 6
   set cts(max_slew) 60
   set cts(delay_buffer) BUFx4_ASAP7_75t_L
   set cts(delay_stage) 20
@@ -142,6 +146,9 @@ namespace eval flow {
   # buffer chain 12 ps (run 36), and every AXI launch into clk that comes late costs the crossing's
   # setup.
   set cts(delay_chain_lead) 20
+  # The buffer next to the port takes the size that brings the chain nearest its aim, within a stage
+  set cts(delay_trim_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
   set cts(macro_clock_pins) {clk rclk wclk}
   set cts(macro_buffer) BUFx12_ASAP7_75t_L
   set cts(macro_clock_lead) 40
@@ -157,19 +164,11 @@ namespace eval flow {
   # quarter of the M5 strap pitch (5.4 um) of the last strap that crosses its row
   set cts(spread_rows) 2
   set cts(fed_reach) 1.35
-  # Hold is repaired here only where it misses on the stage's own reading. Its global-route
-  # estimates scatter up to 37 ps either way from sign-off near the target (run 24), and the cells
-  # that padding put here sat on the worst setup paths of release 1.1 with 42 ps of hold to spare
-  # at FF on the final layout (run 23).
   set cts(setup_margin) 0
-  set cts(hold_margin) 0
-  set cts(macro_hold_extra) 0
   # Port registers farther than the trim from their clock's mean get buffers of their own. The
   # trim reads global routes, which stray, so it stays high. At 20 ps it moved a register read
   # 27 ps late to 30 ps early at sign-off.
   set cts(port_trim) 30
-  # A clock gate moves to another tree net where its port registers stand this far off the mean
-  set cts(gate_trim) 10
   set cts(port_buffer) BUFx4_ASAP7_75t_L
   set cts(port_stage_delay) 30
   set cts(port_fanout) 16
@@ -185,14 +184,17 @@ namespace eval flow {
   # Hold targets are sign-off's 8 ps, what the stage reads above sign-off near that target and
   # 2 ps more. On extracted wires that is at most 6.7 ps on register paths and scan inputs, 6.3 ps
   # into the macros and 4.3 ps between the clocks, at FF (run 24), so one routed target serves
-  # every group. The repair on global routes keeps release 1.1's targets.
+  # every group. The repair on global routes aims only at sign-off's 8 ps. At release 1.1's 18 ps,
+  # and 6 ps more at the macros, it left half the hold cells on paths that sign-off times 8 ps or
+  # more above its bar without them (run 42), and the routed repair's 16.7 ps then added 56 cells
+  # where the lower target leaves it 320 (run 43).
   # The routed setup margin stands 10 ps above the goal of 0. On register paths the flow reads a
   # median 8.6 ps below sign-off on extracted wires (run 24), but on input port paths only 1.5 ps
   # (run 35), and one margin serves both.
   set route(setup_margin) 0
   set route(routed_setup_margin) 10
-  set route(hold_margin) 18
-  set route(macro_hold_extra) 6
+  set route(hold_margin) 8
+  set route(macro_hold_extra) 0
   set route(routed_hold_margin) 16.7
   set route(routed_macro_hold_extra) 0
   set route(hold_uncertainty) 8
@@ -206,22 +208,6 @@ namespace eval flow {
   set route(slew_margin) 10
   set route(time_limit) 1200
   set route(retry_time_limit) 900
-
-  # Hold cell trim on the routed design
-  # Hold cells come off, or down a size, on paths short of setup slack at SS, where every hold path
-  # through them keeps its group's target at FF and SS on extracted wires, with a guard. The targets
-  # are the routed repair's: 8 ps, what the flow reads above sign-off near 8 ps, and 2 ps (run 24).
-  # Output ports, where the flow reads less than sign-off, keep 10 ps. Input ports keep 17.2 ps, since
-  # their worst read 14.0 ps here and 6.8 ps at sign-off at FF in run 38. A rerouted neighbour moves an
-  # untouched endpoint by about 0.001 ps, which the tolerance allows.
-  variable trim
-  set trim(setup_below) 80
-  set trim(guard) 2
-  set trim(hold_margins) {register 16.7 macro_input 16.3 crossing 14.3 input_port 17.2 scan_input 16.4
-    output_port 10.0 macro_output 16.7 scan_enable 16.4}
-  set trim(tolerance) 0.2
-  set trim(retries) 2
-  set trim(marker_reach) 2.0
 
   # Power feed points
   # One pair of VDD and VSS bumps every 50 um each way, the VSS bump half a pitch right of the VDD
