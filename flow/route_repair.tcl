@@ -23,12 +23,13 @@ puts "route: $markers markers after the first route"
 set route_args [list -bottom_routing_layer $::flow::route(bottom_layer) \
   -top_routing_layer $::flow::route(top_layer) -droute_time_limit $::flow::route(retry_time_limit)]
 
-# Add hold margin on the paths between the two clocks and into the macros
-# The settings give the crossings and the macros an extra target over the common one.
+# Add hold margin on the paths between the two clocks, into the macros and from the input ports
+# The settings give these an extra target over the common one.
 set crossing_hold [expr {$::flow::route(crossing_hold_uncertainty) + $::flow::route(crossing_hold_margin)}]
 set_clock_uncertainty -hold $crossing_hold -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold $crossing_hold -from [get_clocks axi_clk] -to [get_clocks clk]
 set_macro_hold_extra $::flow::route(routed_macro_hold_extra)
+set_input_hold_extra $::flow::route(routed_input_hold_extra)
 
 # Repair setup and hold on extracted wires, routing each round's changes
 # Rounds that lose are undone; the routing of the changes also clears most markers that the first
@@ -38,6 +39,7 @@ repair_on_extracted_wires $::flow::route(routed_setup_margin) $::flow::route(rou
   $platform/rcx_patterns.rules $route_args
 set_dont_use $::flow::setup(hold_cells)
 set_macro_hold_extra 0
+set_input_hold_extra 0
 set_clock_uncertainty -hold $::flow::route(crossing_hold_uncertainty) -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold $::flow::route(crossing_hold_uncertainty) -from [get_clocks axi_clk] -to [get_clocks clk]
 

@@ -197,6 +197,9 @@ namespace eval flow {
   set route(macro_hold_extra) 0
   set route(routed_hold_margin) 16.7
   set route(routed_macro_hold_extra) 0
+  # Registers behind input ports read 8.7 ps above sign-off at FF, the worst 16.7 ps against 7.96 ps
+  # (run 43), so the routed repair gives them 3 ps more.
+  set route(routed_input_hold_extra) 3
   set route(hold_uncertainty) 8
   set route(crossing_hold_uncertainty) 38
   set route(crossing_hold_margin) 0

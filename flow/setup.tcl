@@ -84,3 +84,31 @@ proc set_macro_hold_extra {extra} {
   set_clock_uncertainty -hold [expr {$::flow::route(hold_uncertainty) + $extra}] $pins
   puts "hold: [llength $pins] macro clock pins at [expr {$::flow::route(hold_uncertainty) + $extra}] ps"
 }
+
+# Raise or restore the hold uncertainty at the clock pins of the registers that input ports feed
+# Port delays count from a reference register that the flow and sign-off each pick for themselves,
+# so the flow reads the inputs' hold above sign-off by more than on other paths.
+proc set_input_hold_extra {extra} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set pins {}
+  set names {}
+  foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$endpoint instance]]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict set names [$inst getName] 1
+    }
+  }
+  foreach name [dict keys $names] {
+    lappend pins [get_pins $name/CLK]
+  }
+  set_clock_uncertainty -hold [expr {$::flow::route(hold_uncertainty) + $extra}] $pins
+  puts "hold: [llength $pins] input register clock pins at [expr {$::flow::route(hold_uncertainty) + $extra}] ps"
+}
