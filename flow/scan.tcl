@@ -261,7 +261,7 @@ proc scan_next_flop {net {depth 0}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       continue
     }
     set flop [scan_next_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
@@ -334,7 +334,7 @@ proc check_scan_domains {} {
     set driver ""
     for {set depth 0} {$depth < 8 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr depth} {
       set driver [[$net getFirstOutput] getInst]
-      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
         break
       }
       set net [[$driver findITerm A] getNet]
@@ -359,7 +359,7 @@ proc scan_drop_dead_cells {nets} {
       }
     }
     if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""
-        || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       continue
     }
     set input [[$driver findITerm A] getNet]
