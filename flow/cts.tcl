@@ -243,7 +243,17 @@ proc resize_outlying_leaves {window rounds} {
       route_estimate
       puts [format "clock: round %d, %d leaves resized and taken back, spread %.1f ps against %.1f ps" \
         $round [dict size $changes] $after $before]
-      return
+      if {$window >= $::flow::cts(leaf_window) + $::flow::cts(leaf_widen)} {
+        return
+      }
+
+      # Try the round again on the registers farthest out alone
+      # Each change moves the global routes of the clock nets nearby, so many small ones can
+      # cost more than they gain.
+      set window [expr {$window + $::flow::cts(leaf_widen)}]
+      puts [format "clock: round %d again, window widened to %.1f ps" $round $window]
+      incr round -1
+      continue
     }
     puts [format "clock: round %d, %d leaves resized, spread from %.1f to %.1f ps" $round [dict size $changes] \
       $before $after]
@@ -375,7 +385,8 @@ proc keep_clock_cells_fed {} {
       lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$span]
     }
   }
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 5} {incr round} {
+    set inward [expr {($round - 1) * $site_width}]
     set moved 0
     set clock_cells 0
     foreach inst [$block getInsts] {
@@ -400,7 +411,7 @@ proc keep_clock_cells_fed {} {
           continue
         }
         if {$center < $fed_low - $reach || $center > $fed_high + $reach} {
-          set target [expr {min(max($center, $fed_low), $fed_high) - [$box getDX] / 2}]
+          set target [expr {min(max($center, $fed_low + $inward), $fed_high - $inward) - [$box getDX] / 2}]
           set target [expr {$x_low + (($target - $x_low) / $site_width) * $site_width}]
           $inst setLocation $target [$box yMin]
           incr moved
@@ -414,7 +425,7 @@ proc keep_clock_cells_fed {} {
     }
     detailed_placement
   }
-  fail "clock cells still stand beyond $::flow::cts(fed_reach) um of the last strap after three rounds"
+  fail "clock cells still stand beyond $::flow::cts(fed_reach) um of the last strap after five rounds"
 }
 
 # Return the mean clock arrival at the registers that feed a macro's data inputs, in ps
