@@ -434,3 +434,23 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - not run
      - 10,868
      - :doc:`040_release`
+   * - 42
+     - 10a9358 (clean checkout), reports from 623b52f
+     - release 1.5 rebuilt, sign-off parasitics, slack and clocks; hold-need and clock-structure reports
+     - +13.6 (sign-off)
+     - 0
+     - +10.4 at FF
+     - 0
+     - not run
+     - 10,868
+     - :doc:`042_clock_hold_measurement`
+   * - 43
+     - 10a9358 with the clock and hold stages of 623b52f to 12e870c
+     - clock stage and repair on global routes in 13 trials; three routed, one timed by sign-off
+     - +16.4 (trial 4a, sign-off)
+     - 0
+     - +7.96 at FF (trial 4a)
+     - 0
+     - not run
+     - not read
+     - :doc:`043_clock_hold_trials`
