@@ -157,109 +157,6 @@ proc balance_trees {corner} {
   }
 }
 
-# Return each clock's register arrivals at every corner as offsets from the clock's mean, in ps
-proc register_offsets {} {
-  set offsets {}
-  foreach clock [all_clocks] {
-    foreach corner $::corners {
-      set arrivals [register_arrivals [get_name $clock] $corner]
-      set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-      dict for {pin time} $arrivals {
-        dict set offsets $pin $corner [expr {$time - $mean}]
-      }
-    }
-  }
-  return $offsets
-}
-
-# Return the largest spread of register arrivals over the clocks and corners, in ps
-proc largest_spread {offsets} {
-  set spread 0.0
-  foreach corner $::corners {
-    set times [lmap {pin corners} $offsets {dict get $corners $corner}]
-    set spread [expr {max($spread, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
-  }
-  return $spread
-}
-
-# Resize the tree buffers that drive registers far from their clock's mean, a size up where the
-# registers come late and a size down where they come early, and keep each round that narrows
-# the spread
-# The tree builder sizes its buffers by their load on placement estimates, and on global routes some
-# come out a size off: a BUFx4 that fed a BUFx12 left the spare flops below it 29 ps after the mean
-# at SS (run 42). A leaf at the end of the size list passes the step to the buffer that feeds it.
-proc resize_outlying_leaves {window rounds} {
-  set block [ord::get_db_block]
-  set sizes $::flow::cts(buffers)
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set offsets [register_offsets]
-    set before [largest_spread $offsets]
-    set changes {}
-    dict for {pin corners} $offsets {
-      set late [tcl::mathfunc::max {*}[dict values $corners]]
-      set early [tcl::mathfunc::min {*}[dict values $corners]]
-      if {$late <= $window && $early >= -$window} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      set output [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
-      if {$output eq "NULL"} {
-        continue
-      }
-      set driver [$output getInst]
-      set step [expr {$late > $window ? 1 : -1}]
-      set index [lsearch -exact $sizes [[$driver getMaster] getName]]
-      if {($step > 0 && $index == [llength $sizes] - 1) || ($step < 0 && $index == 0)} {
-        set upstream [[[$driver findITerm A] getNet] getFirstOutput]
-        if {$upstream ne "NULL"} {
-          set driver [$upstream getInst]
-          set index [lsearch -exact $sizes [[$driver getMaster] getName]]
-        }
-      }
-      set master [[$driver getMaster] getName]
-      if {$index < 0 || [dict exists $changes [$driver getName]]} {
-        continue
-      }
-      set next [lindex $sizes [expr {$index + $step}]]
-      if {$next ne "" && $index + $step >= 0} {
-        dict set changes [$driver getName] [list $master $next]
-      }
-    }
-    if {[dict size $changes] == 0} {
-      puts [format "clock: round %d, no leaf to resize, spread %.1f ps" $round $before]
-      return
-    }
-    dict for {name pair} $changes {
-      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $pair 1]]
-    }
-    detailed_placement
-    route_estimate
-    set after [largest_spread [register_offsets]]
-    if {$after >= $before} {
-      dict for {name pair} $changes {
-        [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $pair 0]]
-      }
-      detailed_placement
-      route_estimate
-      puts [format "clock: round %d, %d leaves resized and taken back, spread %.1f ps against %.1f ps" \
-        $round [dict size $changes] $after $before]
-      if {$window >= $::flow::cts(leaf_window) + $::flow::cts(leaf_widen)} {
-        return
-      }
-
-      # Try the round again on the registers farthest out alone
-      # Each change moves the global routes of the clock nets nearby, so many small ones can
-      # cost more than they gain.
-      set window [expr {$window + $::flow::cts(leaf_widen)}]
-      puts [format "clock: round %d again, window widened to %.1f ps" $round $window]
-      incr round -1
-      continue
-    }
-    puts [format "clock: round %d, %d leaves resized, spread from %.1f to %.1f ps" $round [dict size $changes] \
-      $before $after]
-  }
-}
-
 # Return the nets of a clock's tree above its clock gates, each with its driver and arrival
 proc tree_nets {net corner} {
   set found {}
@@ -739,9 +636,6 @@ foreach clock [all_clocks] {
 reorder_scan_chains $offsets
 keep_spare_flops
 detailed_placement
-route_estimate
-resize_outlying_leaves $::flow::cts(leaf_window) $::flow::cts(leaf_rounds)
-keep_clock_cells_fed
 route_estimate
 trim_port_registers slow
 keep_clock_cells_fed

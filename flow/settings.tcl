@@ -134,14 +134,6 @@ namespace eval flow {
   set cts(root_buffer) BUFx24_ASAP7_75t_L
   set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   set cts(max_skew) 25
-  # Leaves whose registers stand this far from the mean at SS or FF are resized, and a round that
-  # widens the spread is made again once with the window this much wider. At 20 ps the spread on
-  # global routes fell from 50.6 to 43.5 ps at SS and sign-off's skew to 46.7 ps; at 12 ps the spread
-  # fell to 39.4 ps on release 1.5's netlist, but widened in the first round on release 1.6's (runs
-  # 43, 44).
-  set cts(leaf_window) 20
-  set cts(leaf_widen) 10
-  set cts(leaf_rounds) 4
   set cts(max_slew) 60
   set cts(delay_buffer) BUFx4_ASAP7_75t_L
   set cts(delay_stage) 20
