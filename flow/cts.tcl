@@ -263,6 +263,7 @@ proc keep_clock_cells_fed {} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::flow::cts(fed_reach) * $dbu)}]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set step [expr {round($::flow::cts(fed_step) * $dbu)}]
   set straps {}
   foreach net_name {VDD VSS} {
     dict set straps $net_name {}
@@ -283,8 +284,9 @@ proc keep_clock_cells_fed {} {
     }
   }
   for {set round 1} {$round <= 5} {incr round} {
-    set inward [expr {($round - 1) * $site_width}]
+    set inward [expr {($round - 1) * $step}]
     set moved 0
+    set names {}
     set clock_cells 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -311,12 +313,13 @@ proc keep_clock_cells_fed {} {
           set target [expr {min(max($center, $fed_low + $inward), $fed_high - $inward) - [$box getDX] / 2}]
           set target [expr {$x_low + (($target - $x_low) / $site_width) * $site_width}]
           $inst setLocation $target [$box yMin]
+          lappend names [$inst getName]
           incr moved
         }
         break
       }
     }
-    puts "clock: round $round, $moved of $clock_cells clock cells moved back over the straps"
+    puts "clock: round $round, $moved of $clock_cells clock cells moved back over the straps[expr {$moved <= 3 ? " ([join $names {, }])" : ""}]"
     if {$moved == 0} {
       return
     }
