@@ -263,7 +263,7 @@ proc keep_clock_cells_fed {} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::flow::cts(fed_reach) * $dbu)}]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set step [expr {round($::flow::cts(fed_step) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set straps {}
   foreach net_name {VDD VSS} {
     dict set straps $net_name {}
@@ -284,7 +284,8 @@ proc keep_clock_cells_fed {} {
     }
   }
   for {set round 1} {$round <= 5} {incr round} {
-    set inward [expr {($round - 1) * $step}]
+    set inward [expr {($round - 1) * $site_width}]
+    set rows [expr {$round < 3 ? 0 : (($round - 1) / 2) * ($round % 2 ? 1 : -1)}]
     set moved 0
     set names {}
     set clock_cells 0
@@ -312,7 +313,7 @@ proc keep_clock_cells_fed {} {
         if {$center < $fed_low - $reach || $center > $fed_high + $reach} {
           set target [expr {min(max($center, $fed_low + $inward), $fed_high - $inward) - [$box getDX] / 2}]
           set target [expr {$x_low + (($target - $x_low) / $site_width) * $site_width}]
-          $inst setLocation $target [$box yMin]
+          $inst setLocation $target [expr {[$box yMin] + $rows * $row_height}]
           lappend names [$inst getName]
           incr moved
         }

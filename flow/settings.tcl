@@ -160,8 +160,6 @@ namespace eval flow {
   # quarter of the M5 strap pitch (5.4 um) of the last strap that crosses its row
   set cts(spread_rows) 2
   set cts(fed_reach) 1.35
-  # A cell that placement pushes back beyond the strap goes this much further in at each later round
-  set cts(fed_step) 2.0
   set cts(setup_margin) 0
   # Port registers farther than the trim from their clock's mean get buffers of their own. The
   # trim reads global routes, which stray, so it stays high. At 20 ps it moved a register read
