@@ -641,9 +641,18 @@ reorder_scan_chains $offsets
 keep_spare_flops
 detailed_placement
 route_estimate
-trim_port_registers slow
-keep_clock_cells_fed
-route_estimate
+# Trim again where the routes that the last estimate gives leave a port register over the bound
+# Each estimate routes every clock net anew, and in run 44 a branch behind a clock gate came 15 ps
+# later after the cells were kept fed, so the bound is judged after each trim.
+for {set trim 1} {$trim <= 3} {incr trim} {
+  trim_port_registers slow
+  keep_clock_cells_fed
+  route_estimate
+  if {![catch {check_port_registers}] || $trim == 3} {
+    break
+  }
+  puts "clock: port registers trimmed again"
+}
 check_port_registers
 global_connect
 
