@@ -601,6 +601,24 @@ proc trim_port_registers {corner} {
   }
 }
 
+# Trim the port registers at SS and FF, keep the clock cells fed, and trim again while the
+# estimate that follows leaves a port register over the stage's bound, up to three times
+# Each estimate routes every clock net anew: in run 44 a branch behind the fetch unit's clock gate
+# came 15 ps later at FF after the cells were kept fed, and again after the repair.
+proc trim_until_bound {} {
+  for {set trim 1} {$trim <= 3} {incr trim} {
+    trim_port_registers slow
+    trim_port_registers fast
+    keep_clock_cells_fed
+    route_estimate
+    if {![catch {check_port_registers}]} {
+      return
+    }
+    puts "clock: port registers over the bound after trim $trim"
+  }
+  check_port_registers
+}
+
 # Put a buffer on each port, then repair slew, load and fanout, the scan enable included
 # Sign-off asks for a buffer at every port that switches.
 estimate_parasitics -placement
@@ -641,19 +659,7 @@ reorder_scan_chains $offsets
 keep_spare_flops
 detailed_placement
 route_estimate
-# Trim again where the routes that the last estimate gives leave a port register over the bound
-# Each estimate routes every clock net anew, and in run 44 a branch behind a clock gate came 15 ps
-# later after the cells were kept fed, so the bound is judged after each trim.
-for {set trim 1} {$trim <= 3} {incr trim} {
-  trim_port_registers slow
-  keep_clock_cells_fed
-  route_estimate
-  if {![catch {check_port_registers}] || $trim == 3} {
-    break
-  }
-  puts "clock: port registers trimmed again"
-}
-check_port_registers
+trim_until_bound
 global_connect
 
 # Keep the port buffers through every later repair, once the scan chains are reordered
@@ -708,7 +714,11 @@ global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Time, check and save the stage
+# Trim the port registers again if the repair's routes moved them, then time, check and save the stage
+if {[catch {check_port_registers}]} {
+  trim_until_bound
+  global_connect
+}
 report_corner_slacks $results/cts.rpt
 report_hold_cells $results/cts.rpt
 report_clock_arrivals $results/cts.rpt
