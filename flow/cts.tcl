@@ -509,8 +509,20 @@ proc trim_port_registers {corner} {
     set arrivals [register_arrivals $name $corner]
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     dict set targets $name $mean
+    set fast_arrivals [register_arrivals $name fast]
+    set fast_mean [expr {[tcl::mathop::+ {*}[dict values $fast_arrivals]] / [dict size $fast_arrivals]}]
     dict for {pin time} $arrivals {
-      if {![dict exists $at_ports [get_full_name [$pin instance]]] || abs($time - $mean) <= $::flow::cts(port_trim)} {
+      if {![dict exists $at_ports [get_full_name [$pin instance]]]} {
+        continue
+      }
+
+      # Take a register also where it stands over the trim at FF alone, if on the same side at SS
+      set fast_offset 0.0
+      if {[dict exists $fast_arrivals $pin]} {
+        set fast_offset [expr {[dict get $fast_arrivals $pin] - $fast_mean}]
+      }
+      if {abs($time - $mean) <= $::flow::cts(port_trim)
+          && (abs($fast_offset) <= $::flow::cts(port_trim) || $fast_offset * ($time - $mean) <= 0)} {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
@@ -601,14 +613,13 @@ proc trim_port_registers {corner} {
   }
 }
 
-# Trim the port registers at SS and FF, keep the clock cells fed, and trim again while the
+# Trim the port registers, keep the clock cells fed, and trim again while the
 # estimate that follows leaves a port register over the stage's bound, up to three times
 # Each estimate routes every clock net anew: in run 44 a branch behind the fetch unit's clock gate
 # came 15 ps later at FF after the cells were kept fed, and again after the repair.
 proc trim_until_bound {} {
   for {set trim 1} {$trim <= 3} {incr trim} {
     trim_port_registers slow
-    trim_port_registers fast
     keep_clock_cells_fed
     route_estimate
     if {![catch {check_port_registers}]} {
