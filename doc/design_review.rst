@@ -10,8 +10,10 @@ or flow run that covers it. Bench runs are named by their plusargs. Rows marked
 change in metal alone, rows marked *Release 1.2* those of that metal
 change, rows marked *Release 1.3* those of the layout that took
 release 1.2's change into the RTL, rows marked *Release 1.4* those of
-the gated SRAM clocks, and rows marked *Release 1.5* those of the 1.2 GHz
-grade, each with the test or run that closes it.
+the gated SRAM clocks, rows marked *Release 1.5* those of the 1.2 GHz
+grade, and rows marked *Release 1.6* those of the clock and hold rework,
+which did not make a release, each with the test or run that closes it or
+leaves it open.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +475,64 @@ grade, each with the test or run that closes it.
      - run 41: sign-off's parasitics and slack checks at 888 ps on run
        40's layout gave +68.6 ps of setup at SS, exactly 55.0 ps more, and
        the same hold (+10.4 ps at FF); no other check ran at 888 ps
+   * - *Release 1.6.* The hold need by class: the repairs may add cells
+       that sign-off does not need.
+     - high
+     - Every hold cell is classed by its endpoint with what sets its need
+       (clock arrivals, reconvergence credit, derate, library hold, port
+       delay, uncertainty). No hold repair in the clock stage; the repair on
+       global routes aims at sign-off's 8 ps, the routed repair at 16.7 ps.
+     - run 42: 3,432 of 6,705 cells not needed at 8 ps (estimate, functional
+       mode); run 43: 4,075 cells routed in trial 7a; run 44: 5,112 on
+       release 1.6's netlist
+   * - *Release 1.6.* OCV outside the common clock path sets the input
+       ports' need, and the flow reads their hold above sign-off.
+     - medium
+     - Input ports keep their cells; the routed repair gives the 797
+       registers behind input ports 3 ps more.
+     - run 42: 17.9 ps of derate at FF on input ports, against 10.4 ps on
+       register paths, whose pairs share their clock paths to within 2 to
+       4 ps of the capture register; run 43: trial 4a's L2 return input at
+       +7.96 ps at FF without the extra
+   * - *Release 1.6.* Macro clock leads against the macros' 50 ps hold and
+       their output setup.
+     - medium
+     - Open. The clock stage picks among tree nets within reach, and
+       connectivity macros 0 and 1 find none early enough.
+     - run 42: leads -0.8 and +0.9 ps (connectivity 0 and 1), 22.7 and
+       44.3 ps (2 and 3), 23.1 to 58.2 ps (banks); run 44: macro 0 90 ps
+       late at the clock stage
+   * - *Release 1.6.* A clock gate's enable: the fill unit's line gate is
+       clocked 150 ps before the mean, and moving it later moves the L2
+       return registers later.
+     - medium
+     - The gate stays. The gate move step is taken out.
+     - run 42: enable +13.64 ps at SS, L2 return inputs +10.4 ps hold at
+       FF; run 43: the gate move hung the output unit's gate on a leaf net,
+       143.5 ps off (trial 1b)
+   * - *Release 1.6.* ``axi_clk``'s tree against ``clk``'s, with the
+       crossing's hold at the coincident edge.
+     - medium
+     - The chain takes buffers off as well as on, and its buffer at the
+       port takes the size nearest the aim.
+     - run 43: 329.0 ps against an aim of 326.1 ps (trial 6b); run 44:
+       305.8 ps against 309.1 ps; removal of a buffer did not act
+   * - *Release 1.6.* The skew with the spare flops on the tree and the
+       clock cells over the straps.
+     - high
+     - Open. Resizing the tree buffers toward the mean was tried three ways
+       and taken out.
+     - run 42: 48.7 ps, gated branches at both ends; run 43: 46.7 ps at
+       sign-off (trial 4a), 52.9 ps routed (trial 8); run 44: 74.0 ps
+       routed, the flow's reading
+   * - *Release 1.6.* Each idea judged against the same baseline.
+     - medium
+     - A rebuild of 10a9358 to the same stage, judged after the repair on
+       global routes (``make global-route``).
+     - run 42: every sign-off figure equal to run 40's; run 43's table
+   * - *Release 1.6.* Steps that do not act stay in the flow.
+     - medium
+     - Steps that did not act or made things worse were taken out: the
+       clock stage's hold repair, the gate move, the hold-cell trim, the
+       leaf resize.
+     - runs 43 and 44

@@ -10,7 +10,9 @@ hand-off views are built from, or from an earlier run where the text says
 so. Release 1.5 is the 1.2 GHz grade of release 1.4's design, with
 ``ID`` at 0x4D494406, laid out anew at 833 ps. It keeps release 1.1's
 pins, pin order and outline and release 1.4's function at the ports, while
-its cells, clock trees and wires are placed anew.
+its cells, clock trees and wires are placed anew. Build it from commit
+10a9358: the main line carries release 1.6's RTL, with ``ID`` at
+0x4D494407, and layout stages that have not made a release (README).
 
 Outline and notch
 -----------------

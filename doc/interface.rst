@@ -128,7 +128,7 @@ the selected bits of ``ERROR``.
 ====== =============== ====== ========== ===================================
 Offset Name            Access Reset      Meaning
 ====== =============== ====== ========== ===================================
-0x000  ``ID``          RO     0x4D494407 block identifier and release
+0x000  ``ID``          RO     0x4D494406 block identifier and release
 0x004  ``CONTROL``     RW     0x00000001 bit 0 ``ENABLE``: accept descriptors
 0x008  ``STATUS``      RO     0x000C0001 see below
 0x00C  ``ERROR``       W1C    0          sticky malformed-input bits 3:0
@@ -148,7 +148,8 @@ in which it counts restarts at that clock's count.
 
 ``ID`` bits 31:8 are fixed at 0x4D4944. Bits 7:0 count layout releases
 (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 1.2, 0x04
-for release 1.3, 0x05 for release 1.4, 0x06 for release 1.5, 0x07 for release 1.6). They are set by tie cells, which a
+for release 1.3, 0x05 for release 1.4, 0x06 for release 1.5). The main line's RTL carries 0x07 for
+release 1.6, which has not been made. They are set by tie cells, which a
 change of the metal layers alone can swap. Release 1.2 was such a change of
 release 1.1, which changed only what a counter does when a clear meets a
 count. Releases 1.3 and 1.4 have the same function at the ports as release

@@ -492,7 +492,7 @@ that change in the RTL and the release byte at 0x04, and keeps release
 access, sets the release byte to 0x05, and keeps release 1.1's pins, pin
 order and outline. Release 1.5 is the 1.2 GHz grade of release 1.4's
 design. It sets the release byte to 0x06, lays the block out again at
-833 ps, and keeps the same pins, pin order, outline and abstract. Release
-1.6 sets the release byte to 0x07 and lays release 1.5's design out again
-with its clock trees and hold repair built anew, at the same grade, pins,
-outline and abstract.
+833 ps, and keeps the same pins, pin order, outline and abstract. The main
+line's RTL sets the release byte to 0x07 for release 1.6, which was to lay
+release 1.5's design out again with its clock trees and hold repair built
+anew and has not been made.

@@ -236,8 +236,8 @@ Identifier
 ----------
 
 The bench expects ``ID`` to read ``ID_VALUE`` and compares each read of it
-in full. ``ID_VALUE`` is 0x4D494407 in release 1.6 (0x4D494406 in release
-1.5, 0x4D494405 in release 1.4, 0x4D494404 in release 1.3, 0x4D494403 in
+in full. ``ID_VALUE`` is 0x4D494406 in release 1.5 and 0x4D494407 on the
+main line, whose release 1.6 has not been made (0x4D494405 in release 1.4, 0x4D494404 in release 1.3, 0x4D494403 in
 release 1.2 and 0x4D494402 in release 1.1). Every run ends by reading all the
 registers, ``ID`` among them. The ``registers`` run also reads it at reset,
 after a write that it must ignore and among the 64 chained accesses, and
@@ -345,8 +345,8 @@ The ``revision`` item checks that each of the eight bits has one tie-high
 and one tie-low cell, fixed and abutting in one row, and that exactly one
 of them drives loads. It prints the byte that they give (0x02 in release
 1.1, 0x03 on release 1.2's changed layout, 0x04 in release 1.3 in run 30,
-0x05 in release 1.4 in run 36, 0x06 in release 1.5 in run 40, 0x07 in
-release 1.6 in run 44).
+0x05 in release 1.4 in run 36, 0x06 in release 1.5 in run 40, 0x07 on
+the main line in run 44).
 
 The ``pin-list`` item compares every signal pin of the layout with
 ``flow/pins.tsv``, the list that the floorplan writes the pins from, by

@@ -454,3 +454,23 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - not run
      - not read
      - :doc:`043_clock_hold_trials`
+   * - 44
+     - f4112e8 (clean checkout; six earlier starts from 8c0360c on stopped in the clock stage)
+     - whole flow, make signoff on release 1.6's netlist; not a release
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - not read
+     - :doc:`044_release_attempt`
+   * - 45
+     - f4112e8 with release 1.5's clock and hold stages
+     - stopped in the clock stage at its port-register bound (36.2 ps at FF)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - :doc:`045_release_1_5_stages`
