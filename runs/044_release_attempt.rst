@@ -77,4 +77,42 @@ found no tree net early enough within its reach. The hold cells fell by a
 quarter, as runs 42 and 43 led to expect, but the spread at SS, which is
 sign-off's skew, widened.
 
-Sign-off of this layout: see *Sign-off* below.
+Sign-off
+--------
+
+``make signoff`` gave SIGNOFF FAIL with 26 checks passing and three
+failing; the record's figures were written to the clone's ``signoff.csv``
+and not taken into the main line, whose record stays run 40's.
+
+::
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.007446 ns (at least 0), l2_rsp_valid to u_fill.u_line_gate.u_icg/ENA; 1 of 30144 endpoints miss
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/clk: 0.048903 ns (at most 0.04165), u_output.credit_returned$_SDFF_PP0_/CLK at 0.2584, mean 0.3073; 2 of 1477 port registers over
+   FAIL  goals        8 of 9 items passed
+           fail setup_slack_func_SS_ns: -0.007446 (at least 0)
+   SIGNOFF FAIL meshlet_decoder (not signed off): 26 passed; failed: slack, clocks, goals
+
+================================ ============== ==============
+Figure                           Run 40 (1.5)   Run 44
+================================ ============== ==============
+Setup at SS, functional          +13.6 ps       -7.4 ps
+Setup at SS, shift               +6.31 ns       +6.42 ns
+Hold at FF, SS                   +10.4, +12.0   +13.2, +38.7
+Clock skew (SS spread)           48.7 ps        73.4 ps
+Clock latency, sign-off          320.3 ps       307.3 ps
+Port register offset at SS       14.6 ps        48.9 ps
+Clock slew                       40.2 ps        40.9 ps
+Power at the workload            99.7 mW        99.9 mW
+Hold cells                       6,705          5,112
+Cell area                        10,868 um2     10,827 um2
+Cells at synthesis               51,633         51,642
+================================ ============== ==============
+
+Bench, coverage, mutants, faults, equivalence, gate-level simulation, DRC,
+LVS, drop and power passed. The clock stage had read every port register
+within 25.9 ps at SS at its end; sign-off found ``u_output.credit_returned``
+48.9 ps early, and where its clock came from was not read. The own checks,
+``make views`` and the release bars were not run, since the layout fails
+sign-off.

@@ -456,13 +456,13 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - :doc:`043_clock_hold_trials`
    * - 44
      - f4112e8 (clean checkout; six earlier starts from 8c0360c on stopped in the clock stage)
-     - whole flow, make signoff on release 1.6's netlist; not a release
-     - see record
-     - see record
-     - see record
+     - whole flow, make signoff on release 1.6's netlist: SIGNOFF FAIL (slack, clocks, goals); not a release
+     - -7.4 (sign-off)
+     - -7.4
+     - +13.2 at FF
      - 0
-     - see record
-     - not read
+     - 0
+     - 10,827
      - :doc:`044_release_attempt`
    * - 45
      - f4112e8 with release 1.5's clock and hold stages

@@ -30,8 +30,78 @@ from the final DEF and `eco/used_spares.txt`.
 
 A release is named by its commit. The repository holds no tags. Commit
 aaeffb9 builds release 1.2, with its patch, change stage and sign-off
-configuration; the main line builds release 1.5 alone, and commit 1e9eccd
-builds release 1.4. The rest of this README describes release 1.5.
+configuration, commit 1e9eccd builds release 1.4, and commit 10a9358
+builds release 1.5, the last release. The main line holds the work toward
+release 1.6, which was not made (next section). The rest of this README
+describes release 1.5, the block to integrate.
+
+## Release 1.6, not made
+
+Release 1.6 was to be release 1.5's design at the same grade, pins and
+outline, with the clock trees and hold repair rebuilt from their causes:
+at most 5,364 hold cells (a fifth under release 1.5's 6,705) and a clock
+skew at sign-off of at most 40 ps (48.7 ps). The main line carries its
+RTL and bench: `REVISION` 0x07, and the lock's bench with `ID_VALUE`
+0x4D494407, which passes on the RTL.
+
+What was measured and changed:
+
+- Run 42 rebuilt release 1.5 and read every hold cell by the class of its
+  endpoint and what sets that endpoint's need, on sign-off's parasitics
+  (`make hold-need`), and the clock structure (`make clock-structure`). By
+  that estimate about half the cells are not needed at sign-off's 8 ps.
+  They came from a hold repair in the clock stage on estimates that read
+  the tree's spread high, and from the repair on global routes aiming at
+  18 ps. Sign-off's skew is the spread of the register arrivals at SS,
+  set by a gated branch at each end.
+- Run 43 tried each change on release 1.5's netlist and placement, judged
+  after the repair on global routes. Taking hold repair out of the clock
+  stage and aiming the repair on global routes at 8 ps, with the routed
+  repair's 16.7 ps left as it was, brought the cells to 4,075 routed.
+  Resizing tree buffers toward the mean narrowed the spread on global
+  routes from 50.6 to 39.4 ps in one trial and to 43.5 ps in another, with
+  sign-off's skew 46.7 ps, but the readings moved by 5 to 27 ps with each
+  rerouting of the clock nets. Ordering the scan chains by clock arrival,
+  SLVT tree buffers, evening the routed trees and the gate move each made
+  things worse and were not kept.
+- The flow now has no hold repair in the clock stage, no gate move and no
+  hold-cell trim stage; the repair on global routes aims at 8 ps, the
+  routed repair gives the registers behind input ports 3 ps more, the
+  `axi_clk` chain takes buffers off and sizes its last one to its aim, the
+  port-register trim repeats while its bound is missed, and the scan chain
+  walk passes clock inverters.
+- On release 1.6's own netlist (run 44, commit f4112e8) the candidate
+  reached sign-off with 5,112 hold cells (-24%) and hold at FF of
+  +13.2 ps, but the `clk` spread at SS read 74.0 ps in the flow, against
+  44.9 ps for release 1.5, and sign-off failed setup at SS by 7.4 ps on
+  the fill unit's line gate enable from `l2_rsp_valid`, the path that
+  release 1.5 holds at +13.6 ps. Sign-off read a clock skew of 73.4 ps
+  (48.7 ps) and a port register 48.9 ps from the mean against its
+  41.65 ps: SIGNOFF FAIL on slack, clocks and goals, with the other 26
+  checks passing and power at 99.9 mW.
+
+Release 1.6 is not made, because the skew target was missed in three
+attempts (runs 43 and 44) and the skew got worse, so neither target may
+stand in for the other. Release 1.5's clock and hold stages do not lay out
+release 1.6's netlist either: they stop at the clock stage's own 34 ps
+bound on the port registers, 36.2 ps at FF (run 45), so the main line keeps
+release 1.6's stages, whose build reaches sign-off.
+
+Open, and the next steps:
+
+- The clock stage judges every step on global-route estimates that route
+  all clock nets anew, and the fetch unit's gated branch moves by 15 ps
+  and more between two estimates. Clock routes that stay put between
+  estimates, or steps judged on routed clock nets, come first.
+- Connectivity macro 0's gate found no tree net early enough within its
+  reach in run 44 and came 90 ps after its feeding registers; macros 0 and
+  1 lead by about 0 ps in release 1.5 instead of 40 ps, which costs their
+  inputs about 1,000 hold cells.
+- The fill unit's line gate enable, release 1.5's worst path (+13.6 ps),
+  was left as it stands, since clocking the gate later moves the L2 return
+  registers later, whose hold at FF is the block's worst.
+- The release 1.5 README items below stand for the main line too, except
+  the gate move and the hold-cell trim, which are taken out.
 
 ## Release 1.5
 
