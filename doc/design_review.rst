@@ -523,8 +523,8 @@ leaves it open.
      - Open. Resizing the tree buffers toward the mean was tried three ways
        and taken out.
      - run 42: 48.7 ps, gated branches at both ends; run 43: 46.7 ps at
-       sign-off (trial 4a), 52.9 ps routed (trial 8); run 44: 74.0 ps
-       routed, the flow's reading
+       sign-off (trial 4a), 52.9 ps routed (trial 8); run 44: 73.4 ps at
+       sign-off, which failed
    * - *Release 1.6.* Each idea judged against the same baseline.
      - medium
      - A rebuild of 10a9358 to the same stage, judged after the repair on

@@ -87,6 +87,10 @@ release 1.6's netlist either: they stop at the clock stage's own 34 ps
 bound on the port registers, 36.2 ps at FF (run 45), so the main line keeps
 release 1.6's stages, whose build reaches sign-off.
 
+Continuous integration (`.ci/run` from a clean clone with an empty HOME)
+passed on commit f4112e8, the last commit that changes more than documents
+and run records.
+
 Open, and the next steps:
 
 - The clock stage judges every step on global-route estimates that route
