@@ -84,8 +84,8 @@ Port                        Dir   Meaning
 
 Lane ``i``'s triangle ``(v0, v1, v2)`` has ``v0`` in bits ``24i+7 : 24i``,
 ``v1`` in the next byte and ``v2`` in the top byte. Lane ``i`` carries triangle
-``i`` of its decode group (the meshlet's triangle ``LANES * g + i`` in group
-``g``), so the triangles of a beat are consecutive in the meshlet, in lane
+``i`` of its decode group (at 7 lanes, the meshlet's triangle ``7g + i`` in
+group ``g``), so the triangles of a beat are consecutive in the meshlet, in lane
 order, and ``tri_mask`` is one contiguous run of lanes that need not start at
 lane 0. The positions of
 a beat fill slots from 0 upwards in byte order, and each position word holds
@@ -108,28 +108,31 @@ AXI4-Lite
 ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]`` follow the AXI4-Lite
 protocol on ``axi_clk``. The slave takes the write address and the write
 data independently, each in a clock in which its ready is high, and starts
-the write once it holds both. Every ready comes straight from a register,
-because the 800 ps budgets on both sides leave no time for a path from a
-valid to a ready. It serves one access at a time. When a write and a read are both
+the write once it holds both. Every ready comes from a register through
+one AND with the AXI early reset (specification, section *Resets*) and from
+no input, because the 800 ps budgets on both sides leave no time for a path
+from a valid to a ready. It serves one access at a time. When a write and a read are both
 waiting, the write goes first.
 
 Responses are OKAY (0) or SLVERR (2). ``s_axi_rdata`` is undefined while
 ``s_axi_rvalid`` is low and in a SLVERR response. An address whose bits 1:0 are not zero
 gets SLVERR and has no effect. An address that names no register reads zero
-and ignores writes, with OKAY.
+and ignores writes, with OKAY. A write to a read-only register has no effect
+and gets OKAY.
 
 Registers
 ---------
 
 Registers are 32 bits wide, at byte offsets. Write strobes select bytes of
-``CONTROL`` and ``SCRATCH``; a write with any strobe set clears a counter or
-the selected bits of ``ERROR``.
+``CONTROL`` and ``SCRATCH``; a write to ``ERROR`` with any strobe set clears
+the bits that its data selects.
 
 ====== =============== ====== ========== ===================================
 Offset Name            Access Reset      Meaning
 ====== =============== ====== ========== ===================================
-0x000  ``ID``          RO     0x4D494406 block identifier and release
-0x004  ``CONTROL``     RW     0x00000001 bit 0 ``ENABLE``: accept descriptors
+0x000  ``ID``          RO     0x4D494407 block identifier and release
+0x004  ``CONTROL``     RW     0x00000001 bit 0 ``ENABLE``: accept descriptors;
+                                         bits 31:1 read 0 and ignore writes
 0x008  ``STATUS``      RO     0x000C0001 see below
 0x00C  ``ERROR``       W1C    0          sticky malformed-input bits 3:0
 0x010  ``MESHLETS``    RW0    0          meshlets sent
@@ -139,16 +142,18 @@ Offset Name            Access Reset      Meaning
 0x020  ``SCRATCH``     RW     0          free for software
 ====== =============== ====== ========== ===================================
 
-RW0 counters count up, wrap at 2^32, and clear on any write. ``MESHLETS``,
-``TRIANGLES`` and ``BEATS`` count a beat in the clock in which it is on
-``tri_valid`` (``MESHLETS`` only a beat with ``tri_last``, ``TRIANGLES`` the
-lanes set in ``tri_mask``). ``CREDIT_WAIT`` counts every clock of a stall
-in which the block holds a beat and no credit. A counter cleared in a clock
-in which it counts restarts at that clock's count.
+RW0 counters count up, wrap at 2^32, and clear on a write with any strobe
+set. ``MESHLETS``, ``TRIANGLES`` and ``BEATS`` count a beat in the clock in
+which it is on ``tri_valid`` (``MESHLETS`` only a beat with ``tri_last``,
+``TRIANGLES`` the lanes set in ``tri_mask``). ``CREDIT_WAIT`` counts every
+clock of a stall in which the block holds a beat and no credit, in the clock
+after it. A counter cleared in a clock in which it counts restarts at that
+clock's count.
 
 ``ID`` bits 31:8 are fixed at 0x4D4944. Bits 7:0 count layout releases
 (0x01 for release 1.0, 0x02 for release 1.1, 0x03 for release 1.2, 0x04
-for release 1.3, 0x05 for release 1.4, 0x06 for release 1.5). The main line's RTL carries 0x07 for
+for release 1.3, 0x05 for release 1.4, 0x06 for release 1.5). The main
+line's RTL, which this document and its table describe, carries 0x07 for
 release 1.6, which has not been made. They are set by tie cells, which a
 change of the metal layers alone can swap. Release 1.2 was such a change of
 release 1.1, which changed only what a counter does when a clear meets a
@@ -157,7 +162,12 @@ count. Releases 1.3 and 1.4 have the same function at the ports as release
 port, register or cycle count.
 
 ``STATUS`` has bit 0 ``IDLE`` (no slot occupied), bits 11:8 the number of
-occupied slots and bits 19:16 the credits in hand.
+occupied slots and bits 19:16 the credits in hand. It counts each change one
+clock after the edge at which it happens, as for a returned credit: a
+descriptor accepted, a slot freed by the load of its last beat into the
+output register, or a beat's credit taken at issue (six clocks before that
+beat's load). A read that the core performs at the second edge after such
+an edge, or later, shows the change.
 
 ``ERROR`` bits: 0 a descriptor had reserved bits set, 1 a meshlet's first
 code was not 0, 2 an index was at or beyond the vertex count, 3 the byte
@@ -220,9 +230,17 @@ counter clear and count in one clock            the counter restarts at the
 core reset, counter clear and count in one      the reset wins, and the
 clock                                           counter is 0
 ``ERROR`` clear and a new error in one clock    the bit stays set
-a register access and a core reset              SLVERR, no effect, if the
-                                                access was accepted before
-                                                the core-in-reset flag rose
+a register access and a core reset              as usual if accepted
+                                                before the first ``clk``
+                                                edge that samples ``rst_n``
+                                                low and no other access is
+                                                outstanding; as usual or
+                                                SLVERR with no effect if it
+                                                waits behind another
+                                                access; SLVERR, no effect,
+                                                if accepted at that edge or
+                                                later, until the readies
+                                                fall
 a register access and an AXI reset              dropped without a response
 an AXI write in the clock that ``rst_n`` is     accepted, then answered with
 first sampled low                               SLVERR, and no effect

@@ -98,9 +98,14 @@ first code not 0         decodes the first triangle as code 0  1
 index >= vertex count    sends the triangle, never marks that  2
                          index new and reads no position
 byte stream too short    reads every byte at or past           3
-                         ``byte_length`` as 0
+                         ``byte_length`` as 0 and takes each
+                         such byte as a byte of the stream, so
+                         a vertex that it names first is new
 byte stream too long     ignores the bytes that no code takes  3
 ======================== ===================================== ==============
+
+Each of a meshlet's bits is set no later than the clock in which the
+meshlet's last beat is on ``tri_valid``.
 
 Operation
 ---------
@@ -160,8 +165,11 @@ run 1 gave 56,944 cells at 8 lanes, 50,834 at 7 and 44,543 at 6, so that the
 cell count comes nearest the planned 50,000.
 
 The decoder keeps the current code line, three lines of the byte stream and,
-for the next meshlet, its code line and first byte line. A line crossing or a
-change of meshlet therefore costs no clock while the next slot is ready. The
+for the next meshlet, its code line and first byte line. A line crossing
+costs no clock while the next slot is ready, and neither does a change of
+meshlet after a meshlet of two or more decode groups. After a meshlet of one
+group the next one starts a clock later, because its code line and first
+byte line take two reads of the connectivity buffer's single port. The
 loop that carries the byte pointer, the delta base and the strip state from
 one clock to the next depends on the codes alone; the byte offsets, byte
 roles, delta sums and window positions are predecoded a clock ahead.
@@ -256,11 +264,11 @@ its domain's synchronized reset is asserted.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-Every resident meshlet, queued triangle and counter is dropped, and the
-control registers return to their reset values. ``desc_ready``,
-``l2_rsp_ready``, ``l2_req_valid`` and ``tri_valid`` are low from the clock
-after the second edge of ``clk`` that samples ``rst_n`` low, one clock before
-the logic's reset, until the
+Every resident meshlet and queued triangle is dropped, and every register
+that software sees, the counters and ``SCRATCH`` included, returns to its
+reset value. ``desc_ready``, ``l2_rsp_ready``, ``l2_req_valid`` and
+``tri_valid`` are low from the clock after the second edge of ``clk`` that
+samples ``rst_n`` low, one clock before the logic's reset, until the
 synchronized reset ends. The credit counter restarts at ``TRI_CREDITS``,
 because primitive setup shares ``rst_n`` and empties its buffer. The L2
 cancels this engine's outstanding requests on the same reset and returns
@@ -269,11 +277,12 @@ nothing for them afterwards.
 The AXI slave keeps answering. A core-in-reset flag on ``axi_clk`` is set
 from the second stage of the core synchronizer and cleared from its last
 stage, so it rises no later than the core's reset and falls no earlier.
-While it is set, ``s_axi_awready`` and ``s_axi_arready`` are low, and an
-access accepted before the flag rose completes with SLVERR and no effect.
-At the ports, an access accepted before the first edge of ``clk`` that
-samples ``rst_n`` low completes as usual, and one accepted at that edge or
-later, until the readies fall, completes with SLVERR.
+While it is set, ``s_axi_awready`` and ``s_axi_arready`` are low. An
+access accepted before the first edge of ``clk`` that samples ``rst_n`` low
+completes as usual if no other access is outstanding. One that waits behind
+another access completes either as usual or with SLVERR and no effect. One
+accepted at that edge or later, until the readies fall, completes with
+SLVERR and no effect.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
@@ -380,8 +389,16 @@ between two scan flops at SS has about 630 ps for logic and wire at 833 ps:
 833 ps less 27 ps of uncertainty, about 35 ps of setup and 15 ps of skew,
 divided by 1.05 for the derate, less 92 ps of clock-to-output (680 ps at
 888 ps). An L2 return input has 833 - 480 = 353 ps less the same margins,
-about 275 ps (330 ps at 888 ps), so every ``l2_rsp`` and ``desc`` input is
-registered at the pin and every output leaves a register directly.
+about 275 ps (330 ps at 888 ps), so ``l2_rsp_data``, ``l2_rsp_tag`` and
+``desc_data`` are registered at the pin. The two valids pass through logic
+first and have less than that: ``l2_rsp_valid`` is ANDed with the ready
+into the enable of the fill unit's line register clock gate and into its
+line-valid register, and ``desc_valid`` drives the enable of the descriptor
+register's clock gate, the committed slot count and the next
+``desc_ready``. The path from ``l2_rsp_valid`` to the line gate's enable is
+the tightest input path. Each output leaves a register, the valids, the
+readies and every ``tri_*`` output through one AND with the early reset of
+their clock domain.
 
 Sign-off holds the registers on port paths within 5% of the period of
 their clock's mean arrival, which is 41.7 ps for ``clk`` at 833 ps. Hold
