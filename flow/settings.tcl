@@ -208,6 +208,23 @@ namespace eval flow {
   set route(time_limit) 1200
   set route(retry_time_limit) 900
 
+  # Routed ECO
+  # A clock gate whose enable has less setup slack at SS than the routed setup margin gets a buffer
+  # of its own between its tree net and its clock pin, beside the gate. The line gate in the fill
+  # unit hangs on a tree net whose slew at SS is 78 ps, where the gate asks 78 ps of setup on its
+  # enable. A BUFx6f there clocks the gate 20 ps later with a 20 ps slew and gives the enable 35 ps
+  # on extracted wires, for its registers 16 ps later at SS and 10 ps at FF (run 46).
+  variable route_eco
+  set route_eco(gate_setup_margin) 10
+  set route_eco(gate_buffer) BUFx6f_ASAP7_75t_L
+  # Port registers farther than the trim from their clock's mean at SS or FF on extracted wires go
+  # on a buffer fed from the tree net that brings them nearest the mean. Routing moved two output
+  # unit registers from 31 ps early on global routes to 50 ps early at SS on extracted wires (run 46).
+  set route_eco(port_trim) 25
+  set route_eco(port_buffer) BUFx4_ASAP7_75t_L
+  set route_eco(port_stage_delay) 30
+  set route_eco(port_fanout) 16
+
   # Power feed points
   # One pair of VDD and VSS bumps every 50 um each way, the VSS bump half a pitch right of the VDD
   # bump, so that the lower arm's banks have as many bumps of each net nearby.
