@@ -20,6 +20,7 @@ FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 PLACE_DIR := $(BUILD_DIR)/place
 CTS_DIR := $(BUILD_DIR)/cts
 ROUTE_DIR := $(BUILD_DIR)/route
+ROUTE_ECO_DIR := $(BUILD_DIR)/route_eco
 FINAL_DIR := $(BUILD_DIR)/final
 ECO_DIR := $(BUILD_DIR)/eco
 LAYOUT_HOOKS := tools/layout_hooks.tcl
@@ -31,8 +32,9 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl $(LAYOUT_HOOKS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/spares.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pins.tsv flow/grid.tcl \
   $(FLOW_COMMON)
 PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
-CTS_SCRIPTS := flow/cts.tcl flow/spares.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
+CTS_SCRIPTS := flow/cts.tcl flow/clock_nets.tcl flow/spares.tcl flow/clock.tcl flow/scan.tcl $(FLOW_COMMON)
 ROUTE_SCRIPTS := flow/route.tcl flow/route_repair.tcl $(FLOW_COMMON)
+ROUTE_ECO_SCRIPTS := flow/route_eco.tcl flow/clock_nets.tcl $(FLOW_COMMON)
 FINAL_SCRIPTS := flow/final.tcl $(FLOW_COMMON)
 
 # Platform views for the stream
@@ -43,7 +45,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_EMPTY := fakeram_* fakeregfile_*
 
-.PHONY: floorplan place cts global-route route final eco layout-images check-floorplan check-floorplan-cases \
+.PHONY: floorplan place cts global-route route route-eco final eco layout-images check-floorplan check-floorplan-cases \
   check-clock-ports check-clock-ports-cases check-scan-domains check-scan-domains-cases FORCE
 
 FORCE:
@@ -61,7 +63,8 @@ FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(LAYOUT_SDC) $(PLACE_SCRIPTS)
 CTS_INPUTS := $(PLACE_DIR)/place.odb $(LAYOUT_SDC) $(CTS_SCRIPTS)
 ROUTE_INPUTS := $(CTS_DIR)/cts.odb $(LAYOUT_SDC) $(ROUTE_SCRIPTS)
-FINAL_INPUTS := $(ROUTE_DIR)/route.odb $(LAYOUT_SDC) $(FINAL_SCRIPTS)
+ROUTE_ECO_INPUTS := $(ROUTE_DIR)/route.odb $(LAYOUT_SDC) $(ROUTE_ECO_SCRIPTS)
+FINAL_INPUTS := $(ROUTE_ECO_DIR)/route_eco.odb $(LAYOUT_SDC) $(FINAL_SCRIPTS)
 GDS_INPUTS := $(FINAL_DIR)/$(DESIGN).def flow/stream.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
 SOURCES_INPUTS := $(FINAL_DIR)/$(DESIGN).odb flow/power_sources.tcl flow/settings.tcl
 
@@ -76,6 +79,9 @@ $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(LAYOUT_OPTIONS))
+
+$(ROUTE_ECO_DIR)/inputs.sha256: $(ROUTE_ECO_INPUTS) FORCE
+	$(call content_stamp,$(ROUTE_ECO_INPUTS),$(LAYOUT_OPTIONS))
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(call content_stamp,$(FINAL_INPUTS),$(LAYOUT_OPTIONS))
@@ -134,12 +140,18 @@ $(GROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
 $(GROUTE_DIR)/groute.odb: $(GROUTE_DIR)/inputs.sha256
 	$(call run_stage,droute,flow/route.tcl,INPUT_DB=$(CTS_DIR)/cts.odb ROUTE_UNTIL=global)
 
+# Routed ECO: clock gates and port registers edited on the routed design, then repair on extracted wires
+route-eco: $(ROUTE_ECO_DIR)/route_eco.odb
+
+$(ROUTE_ECO_DIR)/route_eco.odb: $(ROUTE_ECO_DIR)/inputs.sha256
+	$(call run_stage,route_eco,flow/route_eco.tcl,INPUT_DB=$(ROUTE_DIR)/route.odb)
+
 # Final database, DEF, stream, picture and power feed points
 final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png \
   $(FINAL_DIR)/power_sources.toml $(FINAL_DIR)/shift_hold.rpt
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
-	$(call run_stage,$(DESIGN),flow/final.tcl,INPUT_DB=$(ROUTE_DIR)/route.odb)
+	$(call run_stage,$(DESIGN),flow/final.tcl,INPUT_DB=$(ROUTE_ECO_DIR)/route_eco.odb)
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/gds.sha256
 	@echo "stream: KLayout, log in $(@D)/stream.log"

@@ -40,3 +40,14 @@ proc close_trial {keep} {
 proc count_wiring_faults {} {
   return [check_wiring]
 }
+
+# Open an edit session on a routed design, before its edits
+proc open_routed_edits {} {
+  follow_edits
+}
+
+# Place, route in detail and extract what the edits of a routed design changed; return a dict of
+# overflow, edges, violations, setup, hold and tns
+proc follow_routed_edits {route_args extraction_rules} {
+  return [follow_edits -detailed -route_args $route_args -extract_args [list -ext_model_file $extraction_rules]]
+}
