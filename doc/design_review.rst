@@ -506,10 +506,24 @@ leaves it open.
        clocked 150 ps before the mean, and moving it later moves the L2
        return registers later.
      - medium
-     - The gate stays. The gate move step is taken out.
+     - The gate move step is taken out. The routed ECO stage gives a gate
+       whose enable misses the routed setup margin a BUFx6f of its own,
+       which sharpens its clock slew from 78 to 20 ps, and the routed repair
+       then mends the L2 return registers' hold.
      - run 42: enable +13.64 ps at SS, L2 return inputs +10.4 ps hold at
        FF; run 43: the gate move hung the output unit's gate on a leaf net,
-       143.5 ps off (trial 1b)
+       143.5 ps off (trial 1b); run 46: -7.4 ps at sign-off on release
+       1.6's netlist, three buffers tried; run 47: +26.4 ps at sign-off,
+       hold at FF +13.9 ps
+   * - *Release 1.6.* Routing moves port registers: two output unit
+       registers read 31 ps early on global routes stood 50 ps early on
+       extracted wires, over sign-off's 41.65 ps.
+     - high
+     - The routed ECO stage feeds each port register over 25 ps from the
+       mean at SS or FF from the tree net that brings it nearest the mean,
+       picked twice on extracted wires.
+     - run 44: 48.9 ps at sign-off, which failed; run 47: 23.5 ps at SS,
+       16.8 ps at TT, 15.9 ps at FF
    * - *Release 1.6.* ``axi_clk``'s tree against ``clk``'s, with the
        crossing's hold at the coincident edge.
      - medium
@@ -524,7 +538,8 @@ leaves it open.
        and taken out.
      - run 42: 48.7 ps, gated branches at both ends; run 43: 46.7 ps at
        sign-off (trial 4a), 52.9 ps routed (trial 8); run 44: 73.4 ps at
-       sign-off, which failed
+       sign-off, which failed; run 47: 47.5 ps at sign-off, the two
+       earliest registers moved by the routed ECO
    * - *Release 1.6.* Each idea judged against the same baseline.
      - medium
      - A rebuild of 10a9358 to the same stage, judged after the repair on

@@ -5,8 +5,9 @@ One row per run that decided something. Slack is at SS with 5% derates and
 the specification's uncertainty; before the clock tree, clocks are ideal.
 Overflow at placement is the placer's density overflow; at global route it
 is the router's. ``signoff.csv`` beside this file was written by the
-sign-off command's ``--record``, its rows for ``meshlet_decoder`` in run 40
-(release 1.5) and those for release 1.2's configuration
+sign-off command's ``--record``, its rows for ``meshlet_decoder`` in run 47
+(the main line; release 1.5's, from run 40, are in the file at commit
+10a9358) and those for release 1.2's configuration
 (``meshlet_decoder_1_2``) in run 23, and is not edited by hand. A later
 ``make signoff`` compares its figures with it, and ``make signoff
 SIGNOFF_FLAGS=--record`` writes it anew.
@@ -474,3 +475,23 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - not reached
      - not reached
      - :doc:`045_release_1_5_stages`
+   * - 46
+     - fb3d9d7 (clean checkout), and the routed edits of 086da48 by hand
+     - whole flow to the final layout, sign-off's slack and clocks checks; edits tried on the routed database
+     - -7.4 (sign-off)
+     - -7.4
+     - +16.8 at FF (flow)
+     - 0
+     - 0
+     - 10,775 (flow)
+     - :doc:`046_routed_reading`
+   * - 47
+     - c696580 (clean checkout)
+     - whole flow with the routed ECO stage, make signoff: SIGNOFF PASS (29 checks); not a release
+     - +17.6 (sign-off)
+     - 0
+     - +13.9 at FF
+     - 0
+     - 0
+     - 10,835
+     - :doc:`047_routed_eco`

@@ -3,19 +3,19 @@ meshlet_decoder,bench_cycles,1984
 meshlet_decoder,bench_gather_latency_cycles,6
 meshlet_decoder,bench_gather_latency_spread_cycles,0
 meshlet_decoder,bench_triangles_per_lane_clock,0.968
-meshlet_decoder,cell_area_um2,10867.6
+meshlet_decoder,cell_area_um2,10835.1
 meshlet_decoder,core_area_um2,46294.4
 meshlet_decoder,die_area_um2,46294.4
 meshlet_decoder,excepted_endpoints,398
 meshlet_decoder,exceptions,9
-meshlet_decoder,hold_slack_ns,0.010428
+meshlet_decoder,hold_slack_ns,0.013857
 meshlet_decoder,max_delays_ns,2.499
 meshlet_decoder,period_ns,0.833
-meshlet_decoder,power_mw,99.6987
-meshlet_decoder,setup_slack_ns,0.013642
-meshlet_decoder,synth_cells,51633
+meshlet_decoder,power_mw,99.9786
+meshlet_decoder,setup_slack_ns,0.017626
+meshlet_decoder,synth_cells,51642
 meshlet_decoder,timed_endpoints,61918
-meshlet_decoder,wire_length_um,872067
+meshlet_decoder,wire_length_um,898141
 meshlet_decoder_1_2,bench_cycles,1984
 meshlet_decoder_1_2,bench_gather_latency_cycles,6
 meshlet_decoder_1_2,bench_gather_latency_spread_cycles,0

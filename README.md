@@ -79,13 +79,28 @@ What was measured and changed:
   (48.7 ps) and a port register 48.9 ps from the mean against its
   41.65 ps: SIGNOFF FAIL on slack, clocks and goals, with the other 26
   checks passing and power at 99.9 mW.
+- Both failures are read on the routed layout alone (run 46). The line
+  gate hangs on a tree net with a 78 ps slew at SS, at which the gate asks
+  78.5 ps of setup on its enable; routing moved two output unit port
+  registers from 31 ps early on global routes to 50 ps early. A routed ECO
+  stage now runs between routing and the final stage
+  (`flow/route_eco.tcl`): a clock gate whose enable misses the routed
+  setup margin gets a buffer of its own beside it, port registers over
+  25 ps from the mean at SS or FF go on buffers fed from the tree net that
+  brings them nearest the mean, and the repair on extracted wires follows.
+  Run 47 (commit c696580) gave SIGNOFF PASS with 29 checks: setup at SS
+  +17.6 ps (the line gate enable +26.4 ps), hold at FF +13.9 ps, clock
+  skew 47.5 ps, port registers within 23.5 ps of the mean, 5,260 hold
+  cells and 100.0 mW.
 
 Release 1.6 is not made, because the skew target was missed in three
-attempts (runs 43 and 44) and the skew got worse, so neither target may
-stand in for the other. Release 1.5's clock and hold stages do not lay out
+attempts (runs 43 and 44) and is missed in run 47 too (47.5 ps against
+40 ps), so the hold-cell target, which run 47 meets, may not stand in for
+it. Release 1.5's clock and hold stages do not lay out
 release 1.6's netlist either: they stop at the clock stage's own 34 ps
 bound on the port registers, 36.2 ps at FF (run 45), so the main line keeps
-release 1.6's stages, whose build reaches sign-off.
+release 1.6's stages, whose build with the routed ECO stage passes
+sign-off (run 47).
 
 Continuous integration (`.ci/run` from a clean clone with an empty HOME)
 passed on commit f4112e8, the last commit that changes more than documents
@@ -102,10 +117,21 @@ Open, and the next steps:
   1 lead by about 0 ps in release 1.5 instead of 40 ps, which costs their
   inputs about 1,000 hold cells.
 - The fill unit's line gate enable, release 1.5's worst path (+13.6 ps),
-  was left as it stands, since clocking the gate later moves the L2 return
-  registers later, whose hold at FF is the block's worst.
+  is mended on the main line only after routing, by the routed ECO's
+  buffer, which clocks the L2 return registers 16 ps later at SS and 10 ps
+  at FF; the routed repair then restores their hold. The clock stage's
+  trim of the port registers still reads global routes, and the routed
+  ECO corrects what routing moves.
+- The main line's wire length is 898,141 um, 3.0% over release 1.5's
+  872,067 um. The placements are equally long (HPWL within 0.2%), and the
+  extra wire is in signal nets without hold cells, added in the clock and
+  routing stages; which step adds it was not found (run 46).
+  `runs/signoff.csv` holds run 47's figures, written anew with `--record`
+  after the main line's flow changed.
 - The release 1.5 README items below stand for the main line too, except
-  the gate move and the hold-cell trim, which are taken out.
+  the gate move and the hold-cell trim, which are taken out, and the line
+  gate enable as the worst path, which on the main line is `l2_req_ready`
+  to the fetch unit's `slots_waiting[1]` (+17.6 ps in run 47).
 
 ## Release 1.5
 
@@ -149,8 +175,9 @@ them, and ran the own checks, all of which passed. `make views` wrote the
 hand-off views and their check passed. The sign-off command then ran again
 on the same build with `--release`, the release bars under which nothing
 may be open, and gave SIGNOFF PASS with 30 checks, its figures compared
-with the record (19 of 19). `runs/signoff.csv` is that run's
-record, and the figures in this README come from it. The run took
+with the record (19 of 19). That run's record is
+`runs/signoff.csv` at commit 10a9358 (the main line's file holds run 47's
+figures), and the figures in this README come from it. The run took
 73 minutes, 46 of them for `make signoff`. Run 41 timed the same
 layout at 888 ps: setup at SS gains exactly 55 ps (+68.6 ps) and hold does
 not change, so the layout also serves the 1.125 GHz grade. Nothing is
@@ -320,7 +347,7 @@ Other targets:
 |---|---|
 | `make synth` | synthesis at the slow corner |
 | `make floorplan`, `make place` | the L floorplan, macros, pins, grid, scan and placement |
-| `make cts`, `make route`, `make trim`, `make final` | clock trees, routing, the hold-cell trim, and the final database, DEF and GDS |
+| `make cts`, `make route`, `make route-eco`, `make final` | clock trees, routing, the routed ECO (clock gate buffers, port register feeds, repair on extracted wires), and the final database, DEF and GDS |
 | `make pin-list PIN_LIST_DEF=... PIN_LIST_RELEASE=...` | writes `flow/pins.tsv`, the pin list that the floorplan places, from a released final DEF |
 | `make views` | the hand-off views of the final database (abstract, timing models and parasitics by corner, SDC of both modes, netlists, GDS), then their check against the layout |
 | `make check-views-cases` | the views check on bad copies of the abstract and the slow model, each of which must fail it |
