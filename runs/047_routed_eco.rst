@@ -76,3 +76,22 @@ was found). The file was written anew from this run with ``--record``, so
 that a later ``make signoff`` of the main line compares with the main
 line's own layout. Run 40's figures stay in its run record and in the file
 at commit 10a9358.
+
+Run 48: the same build compared with the renewed record
+-------------------------------------------------------
+
+Run 48 built commit 9a05afa, which holds the renewed record, from a clean
+checkout in an empty build folder at 8 layout threads with a plain ``make
+signoff``. Every stage report up to the routed ECO equals run 47's, and
+sign-off compared the figures with the record:
+
+::
+
+   PASS  faults       4 of 4 items passed, 108 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_cycles=1984 bench_triangles_per_lane_clock=0.968 bench_gather_latency_cycles=6 bench_gather_latency_spread_cycles=0 synth_cells=51642 die_area_um2=46294 core_area_um2=46294 cell_area_um2=10835 wire_length_um=8.9814e+05 power_mw=99.979 period_ns=0.833 setup_slack_ns=0.017626 hold_slack_ns=0.013857 timed_endpoints=61918 exceptions=9 excepted_endpoints=398 max_delays_ns=2.499
+   SIGNOFF PASS meshlet_decoder: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check passed. The run took 42 minutes. Continuous integration
+(``.ci/run`` from a clean clone with an empty HOME) passed on the same
+commit in 10.7 minutes.

@@ -495,3 +495,13 @@ SIGNOFF_FLAGS=--record`` writes it anew.
      - 0
      - 10,835
      - :doc:`047_routed_eco`
+   * - 48
+     - 9a05afa (clean checkout)
+     - whole flow, make signoff compared with the record of run 47: SIGNOFF PASS (30 checks, record 19 of 19); not a release
+     - +17.6 (sign-off)
+     - 0
+     - +13.9 at FF
+     - 0
+     - 0
+     - 10,835
+     - :doc:`047_routed_eco`

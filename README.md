@@ -102,9 +102,11 @@ bound on the port registers, 36.2 ps at FF (run 45), so the main line keeps
 release 1.6's stages, whose build with the routed ECO stage passes
 sign-off (run 47).
 
-Continuous integration (`.ci/run` from a clean clone with an empty HOME)
-passed on commit f4112e8, the last commit that changes more than documents
-and run records.
+A plain `make signoff` of commit 9a05afa, which holds the renewed record,
+gave SIGNOFF PASS with 30 checks, the record 19 of 19 among them, and
+every own check passed (run 48). Continuous integration (`.ci/run` from a
+clean clone with an empty HOME) passed on commit 9a05afa in 10.7 minutes;
+later commits change documents and run records only.
 
 Open, and the next steps:
 
